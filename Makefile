@@ -33,7 +33,7 @@ PLACE_SCRIPTS     := flow/config.mk flow/post_place.tcl flow/constraint_checks.t
 SCAN_SCRIPTS      := flow/config.mk flow/closing.mk flow/pre_resize.tcl $(wildcard flow/scan_stitch.tcl)
 CTS_SCRIPTS       := flow/config.mk flow/closing.mk flow/post_cts.tcl $(FLOW_SDC)
 GRT_SCRIPTS       := flow/config.mk flow/closing.mk flow/route.mk flow/pre_global_route.tcl
-ROUTE_SCRIPTS     := flow/config.mk flow/closing.mk flow/route.mk flow/post_route.tcl
+ROUTE_SCRIPTS     := flow/config.mk flow/closing.mk flow/route.mk flow/post_route.tcl flow/extraction.tcl
 FINAL_SCRIPTS     := flow/config.mk flow/closing.mk flow/route.mk
 
 PNR_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
@@ -241,7 +241,7 @@ $(BUILD)/final.png: $(BUILD)/final.def flow/picture.tcl
 	DEF_FILE=$(BUILD)/final.def IMAGE_FILE=$@ PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
 	    $(PICTURE_CMD) flow/picture.tcl
 
-$(REPORTS)/final_func.rpt: $(RESULTS)/6_final.odb $(MODE_SDCS) flow/mode_timing.tcl
+$(REPORTS)/final_func.rpt: $(RESULTS)/6_final.odb $(MODE_SDCS) flow/mode_timing.tcl flow/extraction.tcl
 	$(call mode_timing,$<,extraction,$(REPORTS)/final)
 
 signoff-slack: $(BUILD)/final.def $(BUILD)/final.gds

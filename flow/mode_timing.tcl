@@ -21,11 +21,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {$::env(PARASITICS) eq "extraction"} {
     # The timer reads extracted wires only through a SPEF file
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    set spef [file rootname $::env(ODB_FILE)]_$::env(MODE).spef
-    write_spef $spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
+    source [file join [file dirname [info script]] extraction.tcl]
+    read_extraction [file rootname $::env(ODB_FILE)]_$::env(MODE).spef {slow fast}
 } else {
     estimate_parasitics -$::env(PARASITICS)
 }

@@ -3,22 +3,19 @@
 # Slew and hold repair on the extracted routes
 # =============================================================================
 
-# Detailed routing takes a few nets round crowded spots, which put two weak
-# drivers over the slew limit, and hold into the macros missed by 30 ps at
-# sign-off where the estimates had kept 0.1 ns.  One round on extracted wires
-# mends both before the rows are filled.
+# Detailed routing takes a few nets round crowded spots.  Weak drivers on
+# those nets went 13 ps over the slew limit and cost a lane's code generator
+# 0.24 ns of setup (a nand2_1 into 190 fF), and hold into the macros missed by
+# 30 ps at sign-off where the estimates had kept 0.1 ns.  One round on the
+# extracted wires mends all three before the rows are filled.  The slew
+# margin covers the small gap between this timer and sign-off's.
 
 # Extraction reaches the timer only through a SPEF file, read for each corner
-proc read_extraction {} {
-    set spef $::env(RESULTS_DIR)/5_2_route_repair.spef
-    write_spef $spef
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $spef
-    }
-}
+source [file join [file dirname [info script]] extraction.tcl]
+set repair_spef $::env(RESULTS_DIR)/5_2_route_repair.spef
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-read_extraction
+read_extraction $repair_spef $::env(CORNERS)
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
@@ -28,7 +25,8 @@ report_check_types -max_slew -max_capacitance -violators
 # -----------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement
@@ -41,7 +39,7 @@ global_connect
 # -----------------------------------------------------------------------------
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-read_extraction
+read_extraction $repair_spef $::env(CORNERS)
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
