@@ -51,7 +51,7 @@ define mode_timing
 	grep -h "^mode " $(foreach mode,$(MODES),$(3)_$(mode).rpt)
 endef
 
-.PHONY: all synth floorplan place scan cts grt route gds final signoff-slack early equivalence check-floorplan picture clean FORCE
+.PHONY: all synth floorplan place scan cts grt route gds final signoff-slack signoff early equivalence check-floorplan picture clean FORCE
 all: place picture check-floorplan equivalence early final
 
 # -----------------------------------------------------------------------------
@@ -292,10 +292,26 @@ clean:
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci function
 ci: function place picture check-floorplan equivalence early
 
 function:
 	signoff run signoff/volans.toml -j $(THREADS) --out build/signoff-ci --only $(CI_CHECKS)
+
+# -----------------------------------------------------------------------------
+# Whole sign-off
+# -----------------------------------------------------------------------------
+
+# Every stage from the committed files to the GDS, then the sign-off command
+# in all modes and the design checks on the final database and netlist.  Each
+# part runs even when an earlier one fails, and the target fails if any did.
+SCAN_MAKE := $(MAKE) --no-print-directory -f scripts/scan/scan.mk THREADS=$(THREADS)
+
+signoff: all
+	status=0; \
+	signoff run signoff/volans.toml -j $(THREADS) --out build/signoff-full || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(SCAN_MAKE) chain-balance scan-shift-sim scan-capture-sim || status=1; \
+	exit $$status
