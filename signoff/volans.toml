@@ -6,6 +6,9 @@
 include = "signoff/volans.limits.toml"
 design  = "design.json"
 
+# One tester drives the four scan clocks at one period and fixed phases
+related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
+
 # ------------------------------------------------------------------------------
 # Build results
 # ------------------------------------------------------------------------------
@@ -104,3 +107,55 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
        "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
        "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
        "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "u_core.u_regs.ctrl[0]"]
+modes  = ["func"]
+reason = "rst_n and the sample-path soft reset assert at once and release through each domain's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["spi_cs_n"]
+to     = ["u_core.u_spi.u_cs_sync.stage"]
+reason = "the chip-select level arms the SPI slave in the core through two stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_smpfe.u_fifo.wgray", "u_core.u_smpfe.u_fifo.rgray"]
+reason = "Gray-coded sample FIFO pointers, two stages each way"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_spi.wr_toggle", "u_core.u_spi.rd_toggle", "u_core.u_spi.ack_toggle"]
+reason = "SPI request and acknowledge toggles, two stages each"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_smpfe.u_fifo.entry"]
+to     = ["u_core.u_smpbuf.wr_sample"]
+reason = "FIFO words are read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_spi.hold_data", "u_core.u_spi.hold_addr"]
+to     = ["u_core.u_spi.hb_wdata", "u_core.u_spi.hb_addr"]
+reason = "the write holding register is taken behind the synchronized write toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_spi.read_data"]
+to     = ["u_core.u_spi.shift_out"]
+reason = "read data is loaded into the shift register behind the synchronized acknowledge toggle"
+
+# The tester drives the functional inputs in step with the scan clocks, and
+# the capture constraints bound them by a maximum delay
+[[crossing]]
+scheme = "other"
+from   = ["smp_data", "spi_mosi", "spi_cs_n"]
+modes  = ["capture"]
+reason = "tester inputs change only between capture pulses"
