@@ -78,6 +78,16 @@ with the worst of all modes and corners.
      - 0
      - 1.005
      - `005-first-route <005-first-route.rst>`_
+   * - R006
+     - 8ba366e
+     - routed, sealed and filled GDS, whole sign-off
+     - -0.237
+     - -0.419
+     - +0.085
+     - not read
+     - 0 (router); decks not ended
+     - 1.005
+     - `006-whole-signoff <006-whole-signoff.rst>`_
 
 Cell area is the synthesized standard-cell area, without macros (0.833 mm2)
 and pads (1.037 mm2), and before the scan swap, which adds 0.156 mm2.

@@ -17,29 +17,36 @@ findings in [doc/design_review.rst](doc/design_review.rst), and the runs in
 ## Status
 
 The chip is not signed off. The flow runs from the RTL to a routed GDS with
-seal ring and fill; the whole sign-off run has not passed, and every open
-item stands in `signoff/pending`. Figures come from commit 8ba366e and the
-runs named in `runs/`.
+seal ring and fill, and the whole sign-off has run once in all three modes
+(R006, layout from commit bf8d5f4, RTL of commit 8ba366e). Every open item
+stands in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, routed, slow corner, 5% OCV | 0 ns | -0.235 ns (3 endpoints) | R005, sign-off slack |
-| Hold, all modes, fast corner | 0 ns | +0.021 ns | R005, sign-off slack |
+| Setup, routed, slow corner, 5% OCV | 0 ns | -0.237 ns (3 endpoints) | R006, sign-off slack |
+| Hold, all modes, fast corner | 0 ns | +0.085 ns | R006, sign-off slack |
+| Slew, slow corner | 2.507 ns | 2 pins at 2.52 ns | R006, sign-off electrical |
 | Placed WNS before the tree | at least -0.43 ns | +1.071 ns | R004 |
-| Six passes of every lane in one block | at most 29,375 cycles | 24,778 | bench workload |
-| Channels tracked | at least 48 | 48 | bench workload |
-| Mutants caught, all / control | 85% / 70% | 76.7% / passed | sign-off mutants |
-| Coverage, lines and branches | 90% | passed | sign-off coverage |
-| Utilization | 56% | 54.2% | R005 |
-| Clock skew, core sinks | 0.6 ns | 0.441 ns (flow estimate) | R005 |
-| Insertion delay from clk_core | 3.5 ns | 2.717 ns (flow estimate) | R005 |
-| Hold buffers | 10% of cell area | 0.91% | R005 |
-| Chain lengths | within 10% | 6.6% | scan stitch on R005 |
-| Cells (synthesis) | 60,000 planned in the limits | 61,284 | R004 |
+| Six passes of every lane in one block | at most 29,375 cycles | 24,778 | R006, bench workload |
+| Channels tracked | at least 48 | 48 | R006, bench workload |
+| Mutants caught, all / control | 85% / 70% | 83.3% / passed | R006, sign-off mutants |
+| Coverage, lines and branches | 90% | passed | R006, sign-off coverage |
+| Utilization | 56% | 54.3% | R006, own check |
+| Clock skew, core sinks | 0.6 ns | 0.441 ns (tree database) | R006, own check |
+| Insertion delay from clk_core | 3.5 ns | 2.717 ns (tree database) | R006, own check |
+| Hold buffers | 10% of cell area | 0.59% | R006, own check |
+| Shift IR drop, four groups at 50 MHz | 2% | 1.55% | R006, own check |
+| Chain lengths | within 10% | 6.6% | R006, own check |
+| Scan flush and capture, BIST, reset X | pass | passed on the final netlist | R006, own checks |
+| Power, workload | none | 47.78 mW | R006, sign-off power |
+| IR drop | 1.6% | passed | R006, sign-off ir |
+| Cells (synthesis) | 60,000 planned in the limits | 61,240 | R006, sign-off size |
 
-Not yet run: DRC, LVS, IR drop and power in the sign-off, the density rules
-on the fill, and the scan and BIST simulations on the last routed netlist.
-RTL freeze is not declared.
+Open: setup on one lane path and two slew pins (the router's timer reads
+them as met), the port budgets of the `sdc` check, the reset crossing, the
+mutant score, and DRC and LVS, which ran in a separate sign-off run that had
+not ended when these figures were written. RTL freeze is not declared,
+because the reset crossing calls for an RTL change.
 
 ## Build and test
 
@@ -48,10 +55,11 @@ and the tools named in [tools/README.rst](tools/README.rst), with the IHP
 SG13G2 kit in `$PDK_ROOT` and the flow scripts in `$FLOW_HOME`.
 
 The test command is `make ci`. It runs `signoff run signoff/volans.toml
---only lock,design,bench,mutants`, the flow through global placement, the
+--only lock,design,bench,coverage,mutants`, the flow through global placement, the
 equivalence proof of the placed netlist against the RTL, `signoff run --early`
 on the placed DEF, and the floorplan check. CI runs `.ci/run`, which calls it.
 
-`make final` builds the routed, sealed and filled GDS, and `make checks`
-runs the project's own checks. `build/` holds everything built and is never
+`make final` builds the routed, sealed and filled GDS, `make checks` runs
+the project's own checks, and `make signoff` rebuilds every stage and runs
+the whole sign-off, the own checks and the scan checks. `build/` holds everything built and is never
 committed.
