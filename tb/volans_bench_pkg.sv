@@ -13,6 +13,15 @@ package volans_bench_pkg;
   localparam int QUIET_FIRST = 3540;
   localparam int QUIET_LAST  = 4040;
 
+  // Six passes of 4,096 cycles, and at most 24,928 with the division and swaps
+  localparam int BLOCK_CYCLES_MIN = 6 * 4096;
+  localparam int BLOCK_CYCLES_MAX = 24928;
+
+  // Increments within 5% of nominal, so that the durations, and with them
+  // the quotient and remainder of the division, differ from block to block
+  localparam logic [63:0] WORKLOAD_INCREMENTS [4] = '{64'h0000002500000000, 64'h0000002380000000,
+                                                      64'h0000002640000000, 64'h00000024C0000000};
+
   class bench;
 
     // ===========================================================================
@@ -530,6 +539,7 @@ package volans_bench_pkg;
       logic [31:0] cycles;
       logic [31:0] count;
       logic [63:0] rates;
+      logic [31:0] rate_words [$];
       int          most_cycles;
       int          updates;
       int          updated [$];
@@ -562,14 +572,19 @@ package volans_bench_pkg;
         if (quiet_room(2)) begin
           reg_read(ADDR_BLOCK_CYCLES, cycles);
           if (quiet_block > 0) begin
-            if (cycles == 0 || cycles > 29375)
-              fail($sformatf("BLOCK_CYCLES %0d after block %0d", cycles, quiet_block - 1));
+            if (cycles < 32'(BLOCK_CYCLES_MIN) || cycles > 32'(BLOCK_CYCLES_MAX))
+              fail($sformatf("BLOCK_CYCLES %0d after block %0d, expected %0d to %0d", cycles,
+                             quiet_block - 1, BLOCK_CYCLES_MIN, BLOCK_CYCLES_MAX));
             if (int'(cycles) > most_cycles) most_cycles = int'(cycles);
           end
           reg_read(ADDR_BLOCK_COUNT, count);
           if (quiet_block > 0 && count != 32'(quiet_block))
             fail($sformatf("BLOCK_COUNT %0d in block %0d", count, quiet_block));
         end
+
+        // new rate for the next block
+        rate_words = '{WORKLOAD_INCREMENTS[b][63:32], WORKLOAD_INCREMENTS[b][31:0]};
+        spi_write(ADDR_TS_INC_HI, rate_words);
       end
       finish_tracking();
 
@@ -859,6 +874,15 @@ package volans_bench_pkg;
       expect_reg(ADDR_TP_CTRL, 32'h2A, '1, "TP_CTRL");
       spi_read(ADDR_FILT_Q11, 5, back);
       check_words("filter settings", back, settings);
+
+      // FILT_CTRL read back after a write elsewhere has changed the bus data;
+      // RESET reads 0
+      reg_write(ADDR_FILT_CTRL, 32'h0000003A);
+      reg_write(ADDR_FILT_SLEW_MAX, settings[4]);
+      spi_read(ADDR_FILT_CTRL, 2, back);
+      check_words("FILT_CTRL and FILT_Q11", back, '{32'h0000001A, settings[0]});
+      expect_reg(ADDR_FILT_CTRL, 32'h0000001A, '1, "FILT_CTRL read again");
+      reg_write(ADDR_FILT_CTRL, 32'h0);
       spi_read(ADDR_DELAY_TABLE + 16'd8, 8, back);
       check_words("delay table", back, table_words);
       spi_read(state_address(13, 2, 0), 4, back);
@@ -1036,6 +1060,8 @@ package volans_bench_pkg;
     // Test: epochs on pass and block boundaries
     // ===========================================================================
 
+    localparam int LONE_CHANNEL = 6 * (LANES - 1) + 4;
+
     task test_boundary();
       logic [63:0] words [5];
       logic [47:0] mask;
@@ -1060,9 +1086,16 @@ package volans_bench_pkg;
           setup_channel(c, words);
         end
       end
-      start_tracking(mask, 32'h0);
+
+      // Lane 7 alone in slot 4, with a record every 512 samples, so that the
+      // record arbiter meets the lane it served last as the only request
+      channel_words(LONE_CHANNEL, 1'b1, 0, 32'h80000000, 32'h13572468, 64, 40, 4, 2, 0, 0, 1'b0, words);
+      setup_channel(LONE_CHANNEL, words);
+      start_tracking(mask | channel_bit(LONE_CHANNEL), 32'h0);
       for (int b = 0; b < 3; b++) quiet_window();
       finish_tracking();
+      if (matched_valid[LONE_CHANNEL] < 2 * (BLOCK_SAMPLES / 512))
+        fail($sformatf("channel %0d gave %0d valid records", LONE_CHANNEL, matched_valid[LONE_CHANNEL]));
       for (int c = 0; c < CHANNELS; c++)
         if (mask[c] && matched_valid[c] != 1)
           fail($sformatf("channel %0d gave %0d valid records", c, matched_valid[c]));
@@ -1075,7 +1108,6 @@ package volans_bench_pkg;
 
     task test_bist();
       logic [31:0] value;
-      int          guard;
 
       block_channels(4, 1);
       start_tracking(block_channel_mask(4), 32'h0);
@@ -1105,12 +1137,7 @@ package volans_bench_pkg;
       expect_reg(state_address(0, 0, 0), 32'h0, '1, "lane state read during BIST");
       expect_reg(ADDR_ERROR, ERROR_BIST_ACCESS, '1, "ERROR after a macro access during BIST");
       reg_write(ADDR_DELAY_TABLE, 32'h12345678);
-      guard = 0;
-      do begin
-        wait_cycles(500);
-        reg_read(ADDR_BIST_STATUS, value);
-        guard++;
-      end while (value[0] && guard < 40);
+      wait_bist(value);
       if (value != 32'h2) fail($sformatf("BIST_STATUS %08h at the end", value));
       if (!pin_host_irq) fail("pin_host_irq low after BIST with its interrupt enabled");
       expect_reg(ADDR_IRQ_STATUS, 32'h08, 32'h08, "IRQ_STATUS.BIST");
@@ -1128,6 +1155,24 @@ package volans_bench_pkg;
       for (int b = 0; b < 2; b++) quiet_window();
       finish_tracking();
       if (channels_valid() < 4) fail("no valid records after BIST");
+
+      // again, with the macros' read registers still holding tracking data
+      ctrl = CTRL_SMP_RST | CTRL_TRK_RST;
+      reg_write(ADDR_CTRL, ctrl);
+      reg_write(ADDR_BIST_CTRL, 32'h1);
+      wait_bist(value);
+      if (value != 32'h2) fail($sformatf("BIST_STATUS %08h at the end of a second run after tracking", value));
+      expect_reg(ADDR_ERROR, 32'h0, '1, "ERROR after the second BIST run");
+    endtask
+
+    task wait_bist(output logic [31:0] value);
+      int guard;
+      guard = 0;
+      do begin
+        wait_cycles(500);
+        reg_read(ADDR_BIST_STATUS, value);
+        guard++;
+      end while (value[0] && guard < 40);
     endtask
 
     // ===========================================================================
@@ -1225,6 +1270,14 @@ package volans_bench_pkg;
     logic [47:0]   filter_select;
     int            filter_shift = 10;
 
+    // Just under one cycle's increment in the filter run (142.8 LSB), and
+    // large enough that three slews add up to more than the start tags'
+    // uncertainty of one increment
+    logic [31:0]   filter_slew_max = 32'd142;
+    longint        slew_cycle [3];
+    logic [31:0]   slew_amount [3];
+    logic [31:0]   slew_trim [3];
+
     // Core cycle at which the lanes form the record: the pass starts after the
     // division (at most 40 cycles) and a swap and slot wait for each earlier
     // pass, so the estimate is within a few hundred cycles.
@@ -1255,6 +1308,65 @@ package volans_bench_pkg;
       spi_write(ADDR_DELAY_TABLE + 16'(4 * c), data);
     endtask
 
+    // Time-scale advance from the start of block first to the first block
+    // after the last slew, against the model's increment, trims, slews and
+    // host step. Block starts come from the sample edges, so each end is
+    // known to one cycle.
+    task check_slews(input int g, input int first, input longint step_cycle, input logic signed [63:0] step);
+      longint             start;
+      longint             stop;
+      longint             from;
+      int                 last;
+      real                advance;
+      real                measured;
+      real                tolerance;
+      real                slewed;
+      logic signed [63:0] trim_increment;
+
+      last = -1;
+      while (last < 0) begin
+        for (int b = first + 1; b < seg_tags[g]; b++) begin
+          if (block_start_cycle(b) > slew_cycle[2] + 100) begin
+            last = b;
+            break;
+          end
+        end
+        if (last < 0) service();
+      end
+      start = block_start_cycle(first);
+      stop  = block_start_cycle(last);
+      if (start < 0 || start > slew_cycle[0] - 100 || start > step_cycle - 100) begin
+        fail($sformatf("filter run: block %0d starts at cycle %0d, not before the first slew", first, start));
+        return;
+      end
+
+      // the trim is zero from the filter reset to the first slew
+      advance = 0.0;
+      from    = start;
+      for (int i = 0; i <= 3; i++) begin
+        trim_increment = (i == 0) ? 64'sd0
+                                  : (64'($signed(slew_trim[i - 1])) * $signed({32'd0, ts_increment[47:16]})) >>> 24;
+        advance += real'((i < 3) ? slew_cycle[i] - from : stop - from) *
+                   (real'(ts_increment) - real'(trim_increment)) / 4294967296.0;
+        if (i < 3) begin
+          advance -= real'($signed(slew_amount[i]));
+          from = slew_cycle[i];
+        end
+      end
+      advance += real'(step);
+
+      measured  = real'(seg_tag[g][last] - seg_tag[g][first]);
+      tolerance = 2.0 + real'(ts_increment) / 4294967296.0;
+      slewed    = real'($signed(slew_amount[0])) + real'($signed(slew_amount[1])) + real'($signed(slew_amount[2]));
+      if (slewed < 2.0 * tolerance && slewed > -2.0 * tolerance)
+        fail($sformatf("filter run: slews of %0.1f LSB in all are too small to be seen in the start tags", slewed));
+      $display("time scale from block %0d to %0d: %0.1f LSB, model %0.1f with slews %0d %0d %0d", first, last,
+               measured, advance, $signed(slew_amount[0]), $signed(slew_amount[1]), $signed(slew_amount[2]));
+      if (measured > advance + tolerance || measured < advance - tolerance)
+        fail($sformatf("time scale moved %0.1f LSB from block %0d to %0d, model %0.1f within %0.1f", measured,
+                       first, last, advance, tolerance));
+    endtask
+
     task test_filter();
       logic [63:0]        words [5];
       logic [63:0]        increment;
@@ -1265,6 +1377,7 @@ package volans_bench_pkg;
       longint             end_cycle;
       longint             measure_cycle;
       longint             step_cycle;
+      int                 first_block;
       int                 boundary_sample;
       int                 slot;
       int                 sample;
@@ -1313,7 +1426,7 @@ package volans_bench_pkg;
         write_delays(channel[i]);
       end
       write_mask(ADDR_FILT_SEL0, filter_select);
-      reg_write(ADDR_FILT_SLEW_MAX, 32'h40);
+      reg_write(ADDR_FILT_SLEW_MAX, filter_slew_max);
       quiet_window();
       foreach (channel[i])
         for (int w = 0; w < 5; w++) schedule(g, quiet_block, CHANGE_WORD, channel[i], w, host_words[channel[i]][w]);
@@ -1332,6 +1445,7 @@ package volans_bench_pkg;
       reg_write(ADDR_CTRL, ctrl);
       filter = filter_reset(32'h00100000, 32'h00010000);
       end_cycle = cycle;
+      first_block = seg_tags[g] - 1;
       modelled.delete();
       irq_rise.delete();
       seen = 0;
@@ -1363,7 +1477,10 @@ package volans_bench_pkg;
           end
           void'(modelled.pop_front());
         end
-        filter_interval(filter, filter_shift, 32'h100, 32'h10, 1'b1, 32'h40);
+        filter_interval(filter, filter_shift, 32'h100, 32'h10, 1'b1, filter_slew_max);
+        slew_cycle[seen]  = irq_rise[0];
+        slew_amount[seen] = filter.slew;
+        slew_trim[seen]   = filter.trim;
         end_cycle = irq_rise[0];
         void'(irq_rise.pop_front());
         reg_write(ADDR_IRQ_STATUS, 32'h04);
@@ -1385,6 +1502,7 @@ package volans_bench_pkg;
       end
       expect_reg(ADDR_FILT_DROPS, 32'h0, '1, "FILT_DROPS");
       keep_modelled = 1'b0;
+      check_slews(g, first_block, step_cycle, 64'sd12345);
       finish_tracking();
     endtask
 
