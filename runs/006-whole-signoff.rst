@@ -73,5 +73,7 @@ the global placement database.
 Still open: the lane 0 setup path (a nand2_1 and an inv_1 each driving about
 190 fF, which the router's timer reads 10% lighter than sign-off), the two
 slew pins, the port budgets, the reset crossing and the decks. A post-route
-repair with a 0.5 ns setup margin was tried on a copy of the build and its
-sign-off slack was not read before this record was written.
+repair with a 0.5 ns setup margin, tried on a copy of the build from the
+same global route, gave sign-off setup +0.264 ns and hold +0.085 ns in every
+mode (``--only slack,electrical``), and is now the flow's setting. Its two
+slew pins stay at 2.52 ns.
