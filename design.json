@@ -23,6 +23,7 @@
     "rtl/volans_multiplier.sv",
     "rtl/volans_record_arbiter.sv",
     "rtl/volans_regfile.sv",
+    "rtl/volans_reset_mux.sv",
     "rtl/volans_reset_sync.sv",
     "rtl/volans_sample_buffer.sv",
     "rtl/volans_sample_frontend.sv",

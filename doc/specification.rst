@@ -133,7 +133,12 @@ Interface Specification. The record of which sample buffer the lanes hold,
 and the block-valid flags, lie outside the sample-path reset.
 
 In test mode the synchronizers are bypassed from ``rst_n``, and every
-asynchronous reset is forced inactive while ``scan_en`` is high.
+asynchronous reset is forced inactive while ``scan_en`` is high. Each bypass
+is one kit multiplexer cell behind the wrapper ``volans_reset_mux``, so that
+with ``test_mode`` held low no path leads from ``rst_n`` to a functional
+reset pin other than through a synchronizer. Left to synthesis, the
+selection had merged with the synchronizer's own reset term into gates that
+a constant ``test_mode`` did not block (sign-off crossings, run R006).
 
 3.4 Modes
 ---------

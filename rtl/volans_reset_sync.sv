@@ -32,6 +32,11 @@ module volans_reset_sync (
   end
 
   // Test bypass: the pin drives the reset directly
-  assign rst_sync_n = test_mode ? rst_in_n : stage_q;
+  volans_reset_mux u_bypass (
+    .rst_sync_n (stage_q),
+    .rst_pin_n  (rst_in_n),
+    .select     (test_mode),
+    .rst_out_n  (rst_sync_n)
+  );
 
 endmodule
