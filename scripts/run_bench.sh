@@ -54,12 +54,16 @@ status=0
 for test in "${selected[@]}"; do
   log="$build/$test.log"
   start=$(date +%s.%N)
-  "$build/obj/volans_tb" "+test=$test" "+period_ns=8.51" > "$log" 2>&1 || true
+  rc=0
+  "$build/obj/volans_tb" "+test=$test" "+period_ns=8.51" > "$log" 2>&1 || rc=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  verdict=$(tail -1 "$log")
+  # The simulator prints its own summary after the bench's verdict line, so
+  # the verdict is the last BENCH line, and a run without one has failed
+  verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1 || true)
+  [ -n "$verdict" ] || verdict="no verdict (exit $rc)"
   printf "%-14s %6.2f s  %s\n" "$test" "$seconds" "$verdict"
   grep "^FIGURE" "$log" || true
-  if [ "$verdict" != "BENCH PASS" ]; then
+  if [ "$verdict" != "BENCH PASS" ] || [ "$rc" -ne 0 ]; then
     grep -m 8 -E "CHECK FAIL|BENCH FAIL|Error|error" "$log" || tail -5 "$log"
     status=1
   fi
