@@ -44,6 +44,7 @@ LOGS := $(ORFS_WORK)/logs/ihp-sg13g2/volans/base
 
 # usage: $(call mode_timing,ODB,PARASITICS,REPORT_STEM); one report a mode
 define mode_timing
+	mkdir -p $(dir $(3))
 	for mode in $(MODES); do \
 	    MODE=$$mode SDC_FILES=constraints/volans_$$mode.sdc ODB_FILE=$(1) PARASITICS=$(2) \
 	    SLOW_LIB_FILES="$(PNR_LIBS)" FAST_LIB_FILES="$(PNR_FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \

@@ -8,9 +8,10 @@
 # 0.24 ns of setup (a nand2_1 into 190 fF), and hold into the macros missed by
 # 30 ps at sign-off where the estimates had kept 0.1 ns.  One round on the
 # extracted wires mends all three before the rows are filled.  The slew
-# margin covers the small gap between this timer and sign-off's, and the
-setup margin of 0.5 ns covers its wires, which read about 10% lighter than
-sign-off's (a lane path at +0.23 ns here was -0.237 ns at sign-off).
+# margin of 15% covers the gap between this timer and sign-off's (at 5% two
+# pins still read 13 ps over the 2.507 ns limit at sign-off), and the
+# setup margin of 0.5 ns covers its wires, which read about 10% lighter than
+# sign-off's (a lane path at +0.23 ns here was -0.237 ns at sign-off).
 
 # Extraction reaches the timer only through a SPEF file, read for each corner
 source [file join [file dirname [info script]] extraction.tcl]
@@ -27,7 +28,7 @@ report_check_types -max_slew -max_capacitance -violators
 # -----------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design -slew_margin 5 -cap_margin 5
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.5 -skip_pin_swap
 repair_timing -hold -hold_margin 0.05
 detailed_placement
