@@ -38,15 +38,16 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-source /opt/signoff/sdc.tcl
-
+# Port budgets are pin timing: each delay counts from its clock's edge at the
+# clock pad, not from the clock's arrival at the registers, so input hold and
+# output setup take in the whole clock tree
 # -----------------------------------------------------------------------------
 # Scan enable
 # -----------------------------------------------------------------------------
 
 # scan_en changes in a cycle without scan pulses and reaches every group
 foreach group {0 1 2 3} {
-    set outside [at_mean_arrival scan_clk$group]
+    set outside [list -clock scan_clk$group]
     set_input_delay {*}$outside -max 6.0 -add_delay [get_ports scan_en]
     set_input_delay {*}$outside -min 0.0 -add_delay [get_ports scan_en]
 }

@@ -43,13 +43,14 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-source /opt/signoff/sdc.tcl
-
+# Port budgets are pin timing: each delay counts from its clock's edge at the
+# clock pad, not from the clock's arrival at the registers, so input hold and
+# output setup take in the whole clock tree
 # -----------------------------------------------------------------------------
 # Sample interface (smp_clk)
 # -----------------------------------------------------------------------------
 
-set sample_clock [at_mean_arrival smp_clk]
+set sample_clock [list -clock smp_clk]
 set_input_delay {*}$sample_clock -max 27.0 [get_ports {smp_data[*]}]
 set_input_delay {*}$sample_clock -min  0.0 [get_ports {smp_data[*]}]
 
@@ -57,7 +58,7 @@ set_input_delay {*}$sample_clock -min  0.0 [get_ports {smp_data[*]}]
 # SPI slave (spi_sclk, mode 0)
 # -----------------------------------------------------------------------------
 
-set spi_clock [at_mean_arrival spi_sclk]
+set spi_clock [list -clock spi_sclk]
 set_input_delay {*}$spi_clock -clock_fall -max 10.0 [get_ports {spi_mosi spi_cs_n}]
 set_input_delay {*}$spi_clock -clock_fall -min  0.0 [get_ports {spi_mosi spi_cs_n}]
 set_output_delay {*}$spi_clock -max 10.0 [get_ports spi_miso]
@@ -76,7 +77,7 @@ set_output_delay -clock clk_core -min  0.00 [get_ports {pps_out tp_out}]
 
 # Chains 2g and 2g+1 run on scan_clkg, and scan_en reaches every group
 foreach group {0 1 2 3} {
-    set outside [at_mean_arrival scan_clk$group]
+    set outside [list -clock scan_clk$group]
     set chains [list "scan_in\[[expr {2 * $group}]\]" "scan_in\[[expr {2 * $group + 1}]\]"]
     set_input_delay {*}$outside -max 6.0 [get_ports $chains]
     set_input_delay {*}$outside -min 0.0 [get_ports $chains]

@@ -38,13 +38,14 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-source /opt/signoff/sdc.tcl
-
+# Port budgets are pin timing: each delay counts from its clock's edge at the
+# clock pad, not from the clock's arrival at the registers, so input hold and
+# output setup take in the whole clock tree
 # -----------------------------------------------------------------------------
 # Sample interface (smp_clk)
 # -----------------------------------------------------------------------------
 
-set sample_clock [at_mean_arrival smp_clk]
+set sample_clock [list -clock smp_clk]
 set_input_delay {*}$sample_clock -max 27.0 [get_ports {smp_data[*]}]
 set_input_delay {*}$sample_clock -min  0.0 [get_ports {smp_data[*]}]
 
@@ -54,7 +55,7 @@ set_input_delay {*}$sample_clock -min  0.0 [get_ports {smp_data[*]}]
 
 # The host launches MOSI and CS_N on the falling SCLK edge and the slave
 # samples them on the rising edge, so both inputs count from the fall
-set spi_clock [at_mean_arrival spi_sclk]
+set spi_clock [list -clock spi_sclk]
 set_input_delay {*}$spi_clock -clock_fall -max 10.0 [get_ports {spi_mosi spi_cs_n}]
 set_input_delay {*}$spi_clock -clock_fall -min  0.0 [get_ports {spi_mosi spi_cs_n}]
 

@@ -37,8 +37,9 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-source /opt/signoff/sdc.tcl
-
+# Port budgets are pin timing: each delay counts from its clock's edge at the
+# clock pad, not from the clock's arrival at the registers, so input hold and
+# output setup take in the whole clock tree
 # -----------------------------------------------------------------------------
 # Scan chains
 # -----------------------------------------------------------------------------
@@ -46,7 +47,7 @@ source /opt/signoff/sdc.tcl
 # Chains 2g and 2g+1 run on scan_clkg
 foreach group {0 1 2 3} {
     set chains [list "scan_in\[[expr {2 * $group}]\]" "scan_in\[[expr {2 * $group + 1}]\]"]
-    set outside [at_mean_arrival scan_clk$group]
+    set outside [list -clock scan_clk$group]
     set_input_delay {*}$outside -max 6.0 [get_ports $chains]
     set_input_delay {*}$outside -min 0.0 [get_ports $chains]
 

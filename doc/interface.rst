@@ -59,6 +59,9 @@ and ``scan_in`` must be held low.
 
 The budgets below are the specification's limits at the pads. Every output
 drives a 10 pF board load, and every input is driven as by ``sg13g2_buf_4``.
+Each budget counts from its clock's edge at the clock pad, so the chip's
+clock insertion delay falls inside the chip's share: an input held 0 ns
+after the edge must still meet hold at the registers behind the tree.
 
 .. table:: Port budgets
 
@@ -133,6 +136,11 @@ slave makes. A frame that ``rst_n`` cuts is therefore ignored to its end,
 whatever its remaining bits decode to. Read data in such a frame has no
 meaning. The next frame, which starts after ``spi_cs_n`` has been high for
 at least 50 ns, is served normally.
+
+The SPI slave's own registers run on ``spi_sclk`` and take ``rst_n`` without
+a synchronizer, since that clock has no edges outside a frame. The host
+therefore keeps ``spi_sclk`` still and ``spi_cs_n`` high from the fall of
+``rst_n`` until at least 50 ns after its rise.
 
 2.2 Sample-path reset
 ---------------------

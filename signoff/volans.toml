@@ -112,6 +112,21 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
 # Clock-domain crossings
 # ------------------------------------------------------------------------------
 
+# The SPI slave's own registers run on spi_sclk, which the host stops between
+# frames and holds still around the release of rst_n (Interface
+# Specification, section 2.1), so they take the pin's reset directly; the core
+# ignores SPI requests until it has seen spi_cs_n high after the reset
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_core.u_spi.bit_count", "u_core.u_spi.frame_addr", "u_core.u_spi.hold_addr",
+          "u_core.u_spi.hold_data", "u_core.u_spi.is_write", "u_core.u_spi.phase",
+          "u_core.u_spi.rd_toggle", "u_core.u_spi.wr_toggle", "u_core.u_spi.shift_in",
+          "u_core.u_spi.shift_out", "u_core.u_spi.spi_miso",
+          "u_core.u_spi.u_ack_sync.stage", "u_core.u_spi.u_ack_sync.q"]
+modes  = ["func"]
+reason = "SPI-domain reset released with spi_sclk stopped, as the host interface requires"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "u_core.u_regs.ctrl[0]"]
