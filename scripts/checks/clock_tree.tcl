@@ -89,6 +89,6 @@ proc clock_tree_load {def} {
     read_sdc [check_file $::checks(func_sdc) constraints]
     # Clock nets get wires in the estimate only once the clocks propagate
     set_propagated_clock [all_clocks]
-    set parasitics [layout_parasitics]
+    set parasitics [layout_parasitics $::checks(timing_corners)]
     puts "parasitics $parasitics, corners $::checks(timing_corners)"
 }

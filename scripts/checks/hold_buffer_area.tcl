@@ -7,7 +7,7 @@ set ::check_name hold_buffer_area
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] layout.tcl]
 
-set def [lindex [concat [check_args] $::checks(cts_def)] 0]
+set def [lindex [concat [check_args] $::checks(final_def)] 0]
 set block [layout_read $def]
 
 # -----------------------------------------------------------------------------

@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] layout.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
 
-set def [lindex [concat [check_args] $::checks(cts_def)] 0]
+set def [lindex [concat [check_args] $::checks(final_def)] 0]
 clock_tree_load $def
 lassign [clock_tree_walk] sinks buffers strays
 

@@ -73,9 +73,53 @@ proc layout_read_corners {def corners} {
     }
 }
 
-# Wires are estimated from placement, for a routed layout too
-proc layout_parasitics {} {
-    source [check_file [file join $::platform_dir setRC.tcl] "RC settings"]
-    estimate_parasitics -placement
-    return "estimated from placement"
+# A routed layout has its wires extracted, with the flow's rules for every
+# corner and the pad nets at their pin loads as in the flow; a placed one
+# has them estimated from placement
+proc layout_parasitics {{corners {}}} {
+    set routed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+            set routed 1
+            break
+        }
+    }
+    if {!$routed} {
+        source [check_file [file join $::platform_dir setRC.tcl] "RC settings"]
+        estimate_parasitics -placement
+        return "estimated from placement"
+    }
+    # A layout read in one corner has the timer's default one
+    if {[llength $corners] == 0} {
+        set corners {default}
+    }
+    set rules [check_file [file join $::platform_dir rcx_patterns.rules] "extraction rules"]
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rules
+    # The flow's extraction counts a bond pad's metal as wire on its net.
+    # This one writes no net that reaches a pad pin, so those nets keep
+    # their pin loads as in the flow; a SPEF that holds one fails the check.
+    set spef [file join [check_work_dir] extracted.spef]
+    write_spef $spef
+    set channel [open $spef r]
+    set nets 0
+    set pads 0
+    while {[gets $channel line] >= 0} {
+        if {[string match "*D_NET *" $line]} {
+            incr nets
+        } elseif {[regexp {^\*[IP] \S+:pad } $line]} {
+            incr pads
+        }
+    }
+    close $channel
+    if {$nets == 0} {
+        check_fail "the extraction wrote no nets"
+    }
+    if {$pads > 0} {
+        check_fail "the extraction holds $pads pad pins, whose metal would count as wire"
+    }
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+    return "extracted from the routed wires, $nets nets"
 }

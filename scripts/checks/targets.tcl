@@ -8,7 +8,6 @@
 # -----------------------------------------------------------------------------
 
 # Defaults where a check is given no input
-set ::checks(cts_def)       build/volans/cts.def
 set ::checks(final_def)     build/volans/final.def
 set ::checks(synth_netlist) build/volans/synth.v
 set ::checks(func_sdc)      constraints/volans_func.sdc
