@@ -344,7 +344,6 @@ package volans_bench_pkg;
 
     // Enables, restarts and releases both soft resets in one frame
     task start_tracking(input logic [47:0] enable, input logic [31:0] extra);
-      int n;
       write_mask(ADDR_CH_ENABLE0, enable);
       write_mask(ADDR_CH_RESTART0, enable);
       schedule(segments, 0, CHANGE_ENABLE, 0, 0, 64'(enable));
@@ -352,9 +351,18 @@ package volans_bench_pkg;
       ctrl = extra & ~(CTRL_SMP_RST | CTRL_TRK_RST);
       tags_open = 1'b1;
       reg_write(ADDR_CTRL, ctrl);
-      n = smp_edges;
-      void'(segment_start(n - 4, n + 24));
-      s0_estimate = n;
+      open_segment();
+    endtask
+
+    // Opens a segment after the CTRL write that released the sample path.
+    // The release cannot come before the write's last SCLK edge, and the
+    // two-stage reset synchronizer holds the sample domain through the next
+    // two sample edges, so the first sample kept is at least two edges on.
+    task open_segment();
+      int g;
+      g = segment_start(smp_edges - 4, smp_edges + 24);
+      seg_earliest[g] = spi_rise_samples + 2;
+      s0_estimate = smp_edges;
     endtask
 
     // While tracking, reads the ring until a read finds it empty. With the
@@ -767,8 +775,7 @@ package volans_bench_pkg;
       ctrl = ctrl & ~CTRL_SMP_RST;
       tags_open = 1'b1;
       reg_write(ADDR_CTRL, ctrl);
-      void'(segment_start(smp_edges - 4, smp_edges + 24));
-      s0_estimate = smp_edges;
+      open_segment();
       expect_reg(ADDR_CTRL, ctrl, '1, "CTRL read in the frame after the release");
       quiet_window();
       quiet_window();
@@ -846,6 +853,40 @@ package volans_bench_pkg;
       foreach (want[i])
         if (got[i] !== want[i]) fail($sformatf("%s: word %0d reads %08h, expected %08h", name, i, got[i], want[i]));
     endfunction
+
+    // A write stopped after bit 36 goes through shift mode, where rst_n low
+    // or spi_cs_n high must leave the frame decoder alone, and is finished in
+    // functional mode. The scan clocks stay low, so no flop changes.
+    task shift_during_frame(input logic [15:0] address, input logic [31:0] data, input logic by_select);
+      logic bits [$];
+      logic seen [$];
+      push_field(bits, 32'h02, 8);
+      push_field(bits, 32'(address), 16);
+      push_field(bits, data, 32);
+      spi_pause_bit    = 36;
+      spi_pause_length = 400.0;
+      fork
+        spi_shift(bits, seen);
+        begin
+          while (spi_rising_edges != 37) #1;
+          #(spi_half_period + 20.0);
+          bench_test_mode = 1'b1;
+          #20;
+          bench_scan_en = 1'b1;
+          #20;
+          if (by_select) spi_cs_force = 1'b1;
+          else bench_rst_n = 1'b0;
+          #100;
+          spi_cs_force = 1'b0;
+          bench_rst_n  = 1'b1;
+          #20;
+          bench_scan_en = 1'b0;
+          #20;
+          bench_test_mode = 1'b0;
+        end
+      join
+      spi_pause_bit = -1;
+    endtask
 
     task test_spi();
       logic [31:0] settings [$];
@@ -943,6 +984,13 @@ package volans_bench_pkg;
       // reads of every kind of target in one burst
       spi_read(ADDR_ID, 3, back);
       check_words("ID, CONFIG and CTRL", back, '{32'h564F4C41, 32'h00003008, 32'h00000003});
+
+      // frame resets held off in shift
+      shift_during_frame(ADDR_PPS_WIDTH, 32'h2468ACE1, 1'b0);
+      expect_reg(ADDR_PPS_WIDTH, 32'h2468ACE1, '1, "PPS_WIDTH written across rst_n low in shift");
+      shift_during_frame(ADDR_DUMP_IRQ_LEVEL, 32'h0000015A, 1'b1);
+      expect_reg(ADDR_DUMP_IRQ_LEVEL, 32'h15A, '1, "DUMP_IRQ_LEVEL written across spi_cs_n high in shift");
+      expect_reg(ADDR_TP_CTRL, 32'h2A, '1, "TP_CTRL after the frames through shift");
     endtask
 
     // ===========================================================================

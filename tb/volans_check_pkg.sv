@@ -105,6 +105,9 @@ package volans_check_pkg;
   longint     irq_rise [$];
 
   logic       bench_rst_n = 1'b0;
+  logic       bench_test_mode = 1'b0;
+  logic       bench_scan_en   = 1'b0;
+  logic [3:0] bench_scan_clk  = 4'h0;
   logic       pin_host_irq;
   logic       pin_pps_out;
   logic       pin_tp_out;
@@ -120,6 +123,8 @@ package volans_check_pkg;
   int      spi_pause_bit    = -1;
   realtime spi_pause_length = 0.0;
   int      spi_rising_edges = 0;
+  int      spi_rise_samples = 0;
+  logic    spi_cs_force     = 1'b0;
   int      spi_requests     = 0;
   int      spi_replies      = 0;
   logic    spi_request_bits [$];
@@ -273,6 +278,7 @@ package volans_check_pkg;
   change_t     changes [$];
   int          segments = 0;
   int          seg_s0 [MAX_SEGMENTS];
+  int          seg_earliest [MAX_SEGMENTS];
   int          seg_lo [MAX_SEGMENTS];
   int          seg_hi [MAX_SEGMENTS];
   int          seg_tags [MAX_SEGMENTS];
@@ -358,6 +364,7 @@ package volans_check_pkg;
     g = segments;
     segments++;
     seg_s0[g]   = -1;
+    seg_earliest[g] = -1;
     seg_lo[g]   = lowest;
     seg_hi[g]   = highest;
     seg_tags[g] = 0;
@@ -493,7 +500,11 @@ package volans_check_pkg;
     end
     if (count == 1) begin
       seg_s0[g] = found;
-      $display("segment %0d starts at sample %0d (window %0d to %0d)", g, found, seg_lo[g], seg_hi[g]);
+      $display("segment %0d starts at sample %0d (window %0d to %0d, earliest %0d)", g, found, seg_lo[g],
+               seg_hi[g], seg_earliest[g]);
+      if (found < seg_earliest[g])
+        fail($sformatf("segment %0d starts at sample %0d, before the earliest sample %0d that the release allows",
+                       g, found, seg_earliest[g]));
       foreach (unresolved[i]) received[unresolved[i].channel].push_back(unresolved[i]);
       unresolved.delete();
       return 1;

@@ -19,16 +19,27 @@ module volans_spi_host (
 
   logic out_bits [$];
   logic in_bits [$];
+  logic frame_cs_n;
+  logic cs_forced = 1'b0;
+
+  // spi_cs_force raises the pin inside a frame that goes on afterwards. It
+  // is copied by a process, as the chip's other pins driven by the class are.
+  initial forever begin
+    wait (cs_forced != spi_cs_force);
+    cs_forced = spi_cs_force;
+  end
+
+  assign spi_cs_n = frame_cs_n | cs_forced;
 
   initial begin
-    spi_sclk = 1'b0;
-    spi_cs_n = 1'b1;
-    spi_mosi = 1'b0;
+    spi_sclk   = 1'b0;
+    frame_cs_n = 1'b1;
+    spi_mosi   = 1'b0;
     forever begin
       wait (spi_requests != spi_replies);
       out_bits = spi_request_bits;
       in_bits.delete();
-      spi_cs_n         = 1'b0;
+      frame_cs_n       = 1'b0;
       spi_rising_edges = 0;
       #(spi_mosi_delay);
       spi_mosi = (out_bits.size() > 0) ? out_bits[0] : 1'b0;
@@ -37,6 +48,7 @@ module volans_spi_host (
         in_bits.push_back(spi_miso);
         spi_sclk = 1'b1;
         spi_rising_edges++;
+        spi_rise_samples = smp_edges;
         #(spi_half_period);
         spi_sclk = 1'b0;
         if (i == out_bits.size() - 1) break;
@@ -46,8 +58,8 @@ module volans_spi_host (
         #(spi_half_period - spi_mosi_delay);
       end
       #(spi_cs_rise);
-      spi_cs_n = 1'b1;
-      spi_mosi = 1'b0;
+      frame_cs_n = 1'b1;
+      spi_mosi   = 1'b0;
       #(spi_cs_high);
       spi_reply_bits = in_bits;
       spi_replies++;

@@ -26,6 +26,9 @@ module volans_tb;
   wire       pps_out;
   wire       tp_out;
   wire [7:0] scan_out;
+  wire       test_mode;
+  wire       scan_en;
+  wire [3:0] scan_clk;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
@@ -35,8 +38,28 @@ module volans_tb;
   always @(posedge clk_core) cycle <= cycle + 1;
 
   // The package copies are written by processes, because a continuous
-  // assignment to a package variable is not seen by the class's loops.
-  assign rst_n = bench_rst_n;
+  // assignment to a package variable is not seen by the class's loops. The
+  // pins that the class drives are copied by a process as well, because the
+  // logic behind a continuous assignment from a package variable was not
+  // evaluated again when the class changed it.
+  logic       rst_n_pin     = 1'b0;
+  logic       test_mode_pin = 1'b0;
+  logic       scan_en_pin   = 1'b0;
+  logic [3:0] scan_clk_pin  = 4'h0;
+
+  initial forever begin
+    wait (rst_n_pin != bench_rst_n || test_mode_pin != bench_test_mode ||
+          scan_en_pin != bench_scan_en || scan_clk_pin != bench_scan_clk);
+    rst_n_pin     = bench_rst_n;
+    test_mode_pin = bench_test_mode;
+    scan_en_pin   = bench_scan_en;
+    scan_clk_pin  = bench_scan_clk;
+  end
+
+  assign rst_n     = rst_n_pin;
+  assign test_mode = test_mode_pin;
+  assign scan_en   = scan_en_pin;
+  assign scan_clk  = scan_clk_pin;
 
   always @(host_irq) pin_host_irq = host_irq;
   always @(pps_out)  pin_pps_out  = pps_out;
@@ -67,12 +90,12 @@ module volans_tb;
     .host_irq  (host_irq),
     .pps_out   (pps_out),
     .tp_out    (tp_out),
-    .test_mode (1'b0),
-    .scan_en   (1'b0),
-    .scan_clk0 (1'b0),
-    .scan_clk1 (1'b0),
-    .scan_clk2 (1'b0),
-    .scan_clk3 (1'b0),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_clk0 (scan_clk[0]),
+    .scan_clk1 (scan_clk[1]),
+    .scan_clk2 (scan_clk[2]),
+    .scan_clk3 (scan_clk[3]),
     .scan_in   (8'h00),
     .scan_out  (scan_out)
   );
@@ -87,7 +110,7 @@ module volans_tb;
   always @(posedge host_irq) irq_rise.push_back(cycle);
 
   always @(posedge clk_core) begin
-    if (rst_n && scan_out != 8'h00) fail($sformatf("scan_out %02h while test_mode is 0", scan_out));
+    if (rst_n && !test_mode && scan_out != 8'h00) fail($sformatf("scan_out %02h while test_mode is 0", scan_out));
   end
 
   // ===========================================================================
