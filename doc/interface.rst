@@ -99,6 +99,12 @@ component is two bits, a sign and a magnitude, so it takes the values
 Samples are ignored while ``rst_n`` is low and while the sample path is held
 in soft reset (``CTRL.SMP_RST``).
 
+The samples cross into the core through a FIFO of 16 entries, which the core
+empties faster than ``smp_clk`` fills it. It can fill only if ``clk_core``
+stops while ``smp_clk`` runs, which is outside normal operation. When it is
+full, every further sample is dropped, and the 16 samples held are delivered
+in order once ``clk_core`` runs again. No status bit reports the loss.
+
 2 Resets
 ========
 
