@@ -64,13 +64,13 @@ package volans_bench_pkg;
 
     function int block_phase();
       int n;
-      n = smp_edges - s0_estimate;
+      n = smp_edges - s0_estimate - samples_dropped(segments - 1);
       return ((n % BLOCK_SAMPLES) + BLOCK_SAMPLES) % BLOCK_SAMPLES;
     endfunction
 
     function int block_number();
       int n;
-      n = smp_edges - s0_estimate;
+      n = smp_edges - s0_estimate - samples_dropped(segments - 1);
       return (n >= 0) ? n / BLOCK_SAMPLES : -1;
     endfunction
 
@@ -90,8 +90,8 @@ package volans_bench_pkg;
     // front end's latency of a few samples
     function longint block_start_cycle(int b);
       int n;
-      n = seg_s0[segments - 1] + BLOCK_SAMPLES * b;
-      if (n >= smp_edges || n >= SAMPLE_DEPTH) return -1;
+      n = sample_index(segments - 1, BLOCK_SAMPLES * b);
+      if (n < 0 || n >= smp_edges || n >= SAMPLE_DEPTH) return -1;
       return edge_cycle[n];
     endfunction
 
@@ -333,6 +333,7 @@ package volans_bench_pkg;
       bench_rst_n = 1'b0;
       #200;
       bench_rst_n = 1'b1;
+      release_cycle = cycle;
       ctrl         = 32'h3;
       last_tag     = '0;
       tags_open    = 1'b0;
@@ -522,6 +523,114 @@ package volans_bench_pkg;
       n = 0;
       for (int c = 0; c < CHANNELS; c++) n += matched[c];
       return n;
+    endfunction
+
+    // ===========================================================================
+    // Core clock stops
+    // ===========================================================================
+
+    longint release_cycle = 0;
+    real    take_latency  = 0.0;
+    real    stop_margin;
+    int     stop_taken [MAX_GAPS];
+    int     stop_resume [MAX_GAPS];
+
+    // Core cycle of a start tag. The time scale counts from zero behind the
+    // two-stage synchronizer of rst_n.
+    function real tag_cycle(logic [63:0] tag);
+      return real'(release_cycle + 2) + real'(tag) * 4294967296.0 / real'(ts_increment);
+    endfunction
+
+    // Core cycles from a sample's edge to the cycle in which the writer takes
+    // it, averaged over the start tags of the segment
+    function real measure_take_latency(int g);
+      real sum;
+      int  count;
+      int  first;
+      sum   = 0.0;
+      count = 0;
+      for (int b = 0; b < seg_tags[g]; b++) begin
+        first = sample_index(g, BLOCK_SAMPLES * b);
+        if (first < 0 || first >= smp_edges) continue;
+        sum += tag_cycle(seg_tag[g][b]) - real'(edge_cycle[first]);
+        count++;
+      end
+      if (count == 0) begin
+        fail("no start tag to measure the sample latency from");
+        return 0.0;
+      end
+      return sum / real'(count);
+    endfunction
+
+    // Stops clk_core after the next sample edge, half a sample period from
+    // the cycles in which the writer takes one sample and the next, so that
+    // the last sample taken is known although the latency is measured only
+    // to a cycle. The clock runs again 1 ns after an edge, so that every
+    // restart meets smp_clk at the same phase. The FIFO then holds the 16
+    // samples after the last one taken.
+    task stop_core_clock(input int g, input int periods);
+      longint stop_cycle;
+      int     stop_edge;
+      int     resume_edge;
+      int     last;
+      int     seen;
+      real    early;
+      real    late;
+      seen = smp_edges;
+      wait (smp_edges != seen);
+      stop_edge  = smp_edges - 1;
+      stop_cycle = edge_cycle[stop_edge] + longint'(take_latency - 61.09 / core_period / 2.0);
+      wait (cycle >= stop_cycle);
+      core_hold = 1'b1;
+      #5;
+      stop_cycle = cycle;
+      repeat (periods) begin
+        seen = smp_edges;
+        wait (smp_edges != seen);
+      end
+      resume_edge = smp_edges - 1;
+      #1;
+      core_hold = 1'b0;
+
+      last = resume_edge;
+      while (real'(edge_cycle[last]) + take_latency > real'(stop_cycle)) last--;
+      early = real'(stop_cycle) - real'(edge_cycle[last]) - take_latency;
+      late  = real'(edge_cycle[last + 1]) + take_latency - real'(stop_cycle);
+      if (early < stop_margin) stop_margin = early;
+      if (late < stop_margin) stop_margin = late;
+      if (early < 1.5 || late < 1.5)
+        fail($sformatf("clock stop at cycle %0d: sample %0d taken %0.1f cycles before it, sample %0d %0.1f after",
+                       stop_cycle, last, early, last + 1, late));
+      stop_taken[gaps[g]]  = last;
+      stop_resume[gaps[g]] = resume_edge;
+      gap_add(g, last + FIFO_DEPTH, resume_edge - 4, resume_edge + 8);
+    endtask
+
+    // Short S-band codes with a record every 448 to 576 samples in lanes 0
+    // to 3, and B1 with one every 2,047 samples in lanes 4 and 5
+    task stop_channels();
+      logic [63:0] words [5];
+      int          c;
+      for (int lane = 0; lane < 4; lane++) begin
+        c = 6 * lane + lane % 2;
+        channel_words(c, 1'b1, 0, 32'h80000000, 32'h0B000000 + 32'(lane * 32'h02345679), 64 + 16 * lane,
+                      30 + 11 * lane, (lane == 0) ? 4 : (lane == 3) ? 2 : 3, 0, 0, 0, 1'b0, words);
+        setup_channel(c, words);
+      end
+      for (int lane = 4; lane < 6; lane++) begin
+        c = 6 * lane + lane - 2;
+        channel_words(c, 1'b0, lane + 7, 32'hFFF00000, 32'h0D000000 - 32'(lane * 32'h00765432), B1_LENGTH,
+                      300 + 700 * (lane - 4), 1, 0, 0, 0, 1'b0, words);
+        setup_channel(c, words);
+      end
+    endtask
+
+    function logic [47:0] stop_channel_mask();
+      logic [47:0] mask;
+      mask = '0;
+      for (int lane = 0; lane < 4; lane++) mask = mask | channel_bit(6 * lane + lane % 2);
+      for (int lane = 4; lane < 6; lane++) mask = mask | channel_bit(6 * lane + lane - 2);
+      return mask;
     endfunction
 
     // ===========================================================================
@@ -792,6 +901,69 @@ package volans_bench_pkg;
       finish_tracking();
       for (int c = 0; c < 16; c++)
         if (mask[c] && matched_valid[c] == 0) fail($sformatf("channel %0d gave no valid record", c));
+      clock_stops();
+    endtask
+
+    // Seven stops of clk_core, each long enough to fill the FIFO, in one
+    // block. Their spacing, a multiple of four edges plus 0, 0, 0, 0, 1, 2
+    // and 3, puts the read pointer at every position modulo 4 whatever the
+    // number of samples dropped at each stop.
+    localparam int STOP_STEP [7] = '{0, 384, 384, 384, 385, 385, 385};
+
+    task clock_stops();
+      logic [47:0] mask;
+      logic [3:0]  covered;
+      int          g;
+      int          target;
+      int          position;
+      int          resume;
+      int          guard;
+
+      mask = stop_channel_mask();
+      stop_channels();
+      start_tracking(mask, 32'h0);
+      g = segments - 1;
+      quiet_window();
+      wait_phase(700);
+      guard = 0;
+      while (seg_s0[g] < 0 && guard < 4) begin
+        service(2);
+        guard++;
+      end
+      if (seg_s0[g] < 0) begin
+        fail("clock stops: segment start not resolved");
+        return;
+      end
+      take_latency = measure_take_latency(g);
+      $display("samples are taken %0.1f cycles after their edge", take_latency);
+
+      stop_margin = 100.0;
+      target = smp_edges + 20;
+      foreach (STOP_STEP[i]) begin
+        target += STOP_STEP[i];
+        wait (smp_edges >= target);
+        stop_core_clock(g, 24);
+      end
+      $display("clock stops %0.1f cycles or more from a sample take", stop_margin);
+      service_until_phase(200);
+      finish_tracking();
+
+      // one count kept and one restart of the stream at every pointer position
+      covered = '0;
+      for (int i = 0; i < gaps[g]; i++) begin
+        position = stream_position(g, stop_taken[i], i) + 1;
+        covered[position % 4] = 1'b1;
+        resume = gap_next[g][i] - stop_resume[i];
+        $display("clock stop %0d: %0d samples taken, %0d kept, %0d dropped, stream resumes %0d samples after the restart",
+                 i, position, gap_last[g][i] - stop_taken[i], gap_next[g][i] - gap_last[g][i] - 1, resume);
+        if (resume != gap_next[g][0] - stop_resume[0])
+          fail($sformatf("clock stop %0d: stream resumes %0d samples after the restart, stop 0 %0d", i, resume,
+                         gap_next[g][0] - stop_resume[0]));
+      end
+      if (covered != 4'hF) fail($sformatf("clock stops met the read pointer at positions %b modulo 4 only", covered));
+      for (int c = 0; c < CHANNELS; c++)
+        if (mask[c] && matched_valid[c] == 0) fail($sformatf("channel %0d gave no valid record", c));
+      expect_reg(ADDR_ERROR, 32'h0, '1, "ERROR after the clock stops");
     endtask
 
     task test_track_reset();

@@ -111,6 +111,7 @@ package volans_check_pkg;
   logic       pin_host_irq;
   logic       pin_pps_out;
   logic       pin_tp_out;
+  logic       core_hold = 1'b0;
 
   // ===========================================================================
   // SPI frames
@@ -236,8 +237,9 @@ package volans_check_pkg;
     // only the sample alignment search uses. The channel state goes through
     // locals, because the simulator hands an array element with an index it
     // cannot bound to an inout argument as a zero value.
-    function void process_block(int base, logic [63:0] start_tag, logic [63:0] duration, logic gap,
-                                logic stepped, int block, logic select [CHANNELS],
+    function void process_block(const ref logic [7:0] samples [], input int base,
+                                input logic [63:0] start_tag, input logic [63:0] duration, input logic gap,
+                                input logic stepped, input int block, input logic select [CHANNELS],
                                 ref record_t out [$]);
       logic           invalid_block;
       channel_param_t p;
@@ -258,7 +260,7 @@ package volans_check_pkg;
           end
           current      = state[c];
           lane_overrun = overrun[lane];
-          run_pass(p, current, sample_bytes, base, start_tag, duration, c, block,
+          run_pass(p, current, samples, base, start_tag, duration, c, block,
                    stale[c] || invalid_block, lane_overrun, out);
           state[c]      = current;
           overrun[lane] = lane_overrun;
@@ -287,6 +289,18 @@ package volans_check_pkg;
   logic [63:0] seg_tag [MAX_SEGMENTS][MAX_BLOCKS];
   logic        block_skip [MAX_SEGMENTS][MAX_BLOCKS];
   logic        block_stepped [MAX_SEGMENTS][MAX_BLOCKS];
+
+  // Samples lost while clk_core was stopped. Gap i of segment g follows
+  // sample gap_last, and the stream resumes at sample gap_next, which is -1
+  // until the records have shown it.
+  localparam int MAX_GAPS   = 8;
+  localparam int FIFO_DEPTH = 16;
+
+  int          gaps [MAX_SEGMENTS];
+  int          gap_last [MAX_SEGMENTS][MAX_GAPS];
+  int          gap_next [MAX_SEGMENTS][MAX_GAPS];
+  int          gap_lo [MAX_SEGMENTS][MAX_GAPS];
+  int          gap_hi [MAX_SEGMENTS][MAX_GAPS];
 
   // ===========================================================================
   // Records
@@ -370,6 +384,7 @@ package volans_check_pkg;
     seg_tags[g] = 0;
     seg_next[g] = 0;
     seg_failed[g] = 1'b0;
+    gaps[g]       = 0;
     for (int b = 0; b < MAX_BLOCKS; b++) begin
       block_skip[g][b]    = 1'b0;
       block_stepped[g][b] = 1'b0;
@@ -393,19 +408,22 @@ package volans_check_pkg;
   // ===========================================================================
 
   function automatic void advance();
-    logic    select [CHANNELS];
-    record_t out [$];
-    record_t record;
-    int      b;
+    logic       select [CHANNELS];
+    logic [7:0] bytes [];
+    record_t    out [$];
+    record_t    record;
+    int         b;
     for (int c = 0; c < CHANNELS; c++) select[c] = 1'b1;
     for (int g = 0; g < segments; g++) begin
       if (seg_s0[g] < 0) return;
       while (seg_next[g] + 1 < seg_tags[g]) begin
         b = seg_next[g];
+        if (!gaps_resolved(g, b)) return;
         apply_changes(model, g, b, 1'b1);
         if (!block_skip[g][b]) begin
           out.delete();
-          model.process_block(seg_s0[g] + BLOCK_SAMPLES * b, seg_tag[g][b],
+          void'(block_samples(g, b, bytes));
+          model.process_block(bytes, 0, seg_tag[g][b],
                               seg_tag[g][b + 1] - seg_tag[g][b], b == 0, block_stepped[g][b],
                               b, select, out);
           foreach (out[i]) begin
@@ -458,7 +476,7 @@ package volans_check_pkg;
       for (int b = 0; b < blocks; b++) begin
         apply_changes(trial, g, b, 1'b0);
         if (block_skip[g][b]) continue;
-        trial.process_block(candidate + BLOCK_SAMPLES * b, seg_tag[g][b],
+        trial.process_block(sample_bytes, candidate + BLOCK_SAMPLES * b, seg_tag[g][b],
                             seg_tag[g][b + 1] - seg_tag[g][b], b == 0, block_stepped[g][b], b,
                             select, out);
       end
@@ -587,6 +605,174 @@ package volans_check_pkg;
     n = 0;
     for (int c = 0; c < CHANNELS; c++) if (matched_valid[c] > 0) n++;
     return n;
+  endfunction
+
+  // ===========================================================================
+  // Gaps in the sample stream
+  // ===========================================================================
+
+  function automatic void gap_add(int g, int last, int lo, int hi);
+    if (gaps[g] >= MAX_GAPS) begin
+      fail("too many sample gaps in one segment");
+      return;
+    end
+    gap_last[g][gaps[g]] = last;
+    gap_next[g][gaps[g]] = -1;
+    gap_lo[g][gaps[g]]   = lo;
+    gap_hi[g][gaps[g]]   = hi;
+    gaps[g]++;
+  endfunction
+
+  // Sample at position d of the stream that the writer took in segment g,
+  // or -1 behind a gap that is not yet resolved
+  function automatic int sample_index(int g, int d);
+    int n;
+    n = seg_s0[g] + d;
+    for (int i = 0; i < gaps[g]; i++) begin
+      if (n <= gap_last[g][i]) break;
+      if (gap_next[g][i] < 0) return -1;
+      n += gap_next[g][i] - gap_last[g][i] - 1;
+    end
+    return n;
+  endfunction
+
+  // Position in the written stream of sample n, which must follow every
+  // resolved gap before gap i
+  function automatic int stream_position(int g, int n, int i);
+    int d;
+    d = n - seg_s0[g];
+    for (int j = 0; j < i; j++) d -= gap_next[g][j] - gap_last[g][j] - 1;
+    return d;
+  endfunction
+
+  function automatic int samples_dropped(int g);
+    int n;
+    n = 0;
+    if (g < 0) return 0;
+    for (int i = 0; i < gaps[g]; i++)
+      n += ((gap_next[g][i] >= 0) ? gap_next[g][i] : (gap_lo[g][i] + gap_hi[g][i]) / 2) - gap_last[g][i] - 1;
+    return n;
+  endfunction
+
+  // Fills the samples of block b and returns how many lie before the first
+  // unresolved gap
+  function automatic int block_samples(int g, int b, ref logic [7:0] bytes []);
+    int n;
+    int known;
+    bytes = new[BLOCK_SAMPLES];
+    known = BLOCK_SAMPLES;
+    for (int k = 0; k < BLOCK_SAMPLES; k++) begin
+      n = sample_index(g, BLOCK_SAMPLES * b + k);
+      if (n < 0 || n >= SAMPLE_DEPTH) begin
+        if (known == BLOCK_SAMPLES) known = k;
+        bytes[k] = 8'h00;
+      end else bytes[k] = sample_bytes[n];
+    end
+    return known;
+  endfunction
+
+  // Models block b with each start of the stream after gap i in its window
+  // and compares the records formed before the next gap with those read.
+  // Returns 1 once resolved, 0 while records are still missing and -1 when
+  // no restart matches.
+  function automatic int resolve_gap(int g, int b, int i, int last);
+    logic       select [CHANNELS];
+    logic [7:0] bytes [];
+    record_t    out [$];
+    chip_model  trial;
+    int         known;
+    int         start;
+    int         index;
+    int         compared;
+    int         after;
+    int         found;
+    int         count;
+    logic       ok;
+    for (int c = 0; c < CHANNELS; c++) select[c] = 1'b1;
+    start = stream_position(g, last, i) + 1 - BLOCK_SAMPLES * b;
+    found = -1;
+    count = 0;
+    for (int candidate = gap_lo[g][i]; candidate <= gap_hi[g][i]; candidate++) begin
+      if (candidate <= last) continue;
+      gap_last[g][i] = last;
+      gap_next[g][i] = candidate;
+      known = block_samples(g, b, bytes);
+      trial = model.copy();
+      apply_changes(trial, g, b, 1'b0);
+      out.delete();
+      trial.process_block(bytes, 0, seg_tag[g][b], seg_tag[g][b + 1] - seg_tag[g][b], b == 0,
+                          block_stepped[g][b], b, select, out);
+      ok       = 1'b1;
+      compared = 0;
+      after    = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        index = 0;
+        foreach (out[r]) begin
+          if (out[r].channel != c || out[r].sample >= known) continue;
+          if (expected[c].size() > 0 || index >= received[c].size()) begin
+            gap_next[g][i] = -1;
+            return 0;
+          end
+          compared++;
+          if (out[r].sample >= start) after++;
+          if (!records_equal(out[r], received[c][index])) ok = 1'b0;
+          index++;
+        end
+      end
+      if (ok && after > 0) begin
+        found = candidate;
+        count++;
+      end
+    end
+    gap_next[g][i] = found;
+    if (count == 1) return 1;
+    if (count > 1) begin
+      fail($sformatf("segment %0d gap %0d: %0d restarts of the stream match the records", g, i, count));
+      return 1;
+    end
+    if (after == 0) begin
+      fail($sformatf("segment %0d gap %0d: no record follows the gap in block %0d", g, i, b));
+      gap_next[g][i] = (gap_lo[g][i] + gap_hi[g][i]) / 2;
+      return 1;
+    end
+    return -1;
+  endfunction
+
+  // Resolves the gaps that end in block b. The samples kept through a gap
+  // are first taken as given; if no restart of the stream then matches,
+  // other counts are tried to report what the writer kept.
+  function automatic logic gaps_resolved(int g, int b);
+    int last;
+    int result;
+    for (int i = 0; i < gaps[g]; i++) begin
+      if (gap_next[g][i] >= 0) continue;
+      if (stream_position(g, gap_last[g][i], i) + 1 >= BLOCK_SAMPLES * (b + 1)) return 1'b1;
+      compare();
+      last   = gap_last[g][i];
+      result = resolve_gap(g, b, i, last);
+      if (result == 0) begin
+        gap_last[g][i] = last;
+        return 1'b0;
+      end
+      if (result < 0) begin
+        for (int shift = -3; shift <= 3 && result < 0; shift++) begin
+          if (shift == 0) continue;
+          result = resolve_gap(g, b, i, last + shift);
+          if (result > 0)
+            fail($sformatf("segment %0d gap %0d: the stream goes on after sample %0d, not %0d, so %0d samples were kept",
+                           g, i, last + shift, last, FIFO_DEPTH + shift));
+        end
+        if (result <= 0) begin
+          fail($sformatf("segment %0d gap %0d: no stream kept in order up to a sample from %0d to %0d matches the records",
+                         g, i, last - 3, last + 3));
+          gap_last[g][i] = last;
+          gap_next[g][i] = (gap_lo[g][i] + gap_hi[g][i]) / 2;
+        end
+      end
+      $display("segment %0d gap %0d: stream resumes at sample %0d after sample %0d", g, i, gap_next[g][i],
+               gap_last[g][i]);
+    end
+    return 1'b1;
   endfunction
 
 endpackage

@@ -32,7 +32,11 @@ module volans_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
-    forever #(core_period / 2.0) clk_core = ~clk_core;
+    // held low while the bench stops it
+    forever begin
+      #(core_period / 2.0);
+      if (clk_core || !core_hold) clk_core = ~clk_core;
+    end
   end
 
   always @(posedge clk_core) cycle <= cycle + 1;
