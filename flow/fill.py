@@ -41,10 +41,60 @@ def fill(region, layer, width, height, step_x, step_y, name):
     tile = layout.create_cell(name)
     tile.shapes(layout.layer(layer, 22)).insert(db.Box(0, 0, um(width), um(height)))
     left = db.Region()
+    untouched = db.Region()
     top.fill_region(region.flatten(), tile.cell_index(), db.Box(0, 0, um(step_x), um(step_y)),
-                    None, left, db.Vector(), None)
+                    None, left, db.Vector(), untouched)
     print("fill %-22s %9d tiles" % (name, len(list(tile.each_parent_inst()))), flush=True)
+    return left + untouched
+
+
+# Between routes the free area is a lace of narrow strips, which one raster
+# fills poorly, so these squares are placed in repeated passes, each with
+# its own origin.  Passes can still meet closer than the rule, so the
+# squares become plain shapes and any pair under 0.42 um apart is dropped.
+def fill_narrow(region, layer, size, space, name):
+    tile = layout.create_cell(name)
+    index = layout.layer(layer, 22)
+    tile.shapes(index).insert(db.Box(0, 0, um(size), um(size)))
+    left = db.Region()
+    top.fill_region_multi(region.flatten(), tile.cell_index(), db.Box(0, 0, um(size), um(size)),
+                          db.Vector(um(size + space), 0), db.Vector(0, um(size + space)),
+                          db.Vector(um(space), um(space)), left, db.Box())
+    squares = db.Region()
+    square = db.Box(0, 0, um(size), um(size))
+    for instance in top.each_inst():
+        if instance.cell_index == tile.cell_index():
+            for trans in instance.cell_inst.each_trans():
+                squares.insert(square.transformed(trans))
+    layout.delete_cell(tile.cell_index())
+    faults = squares.space_check(um(0.42)).polygons()
+    squares -= squares.interacting(faults)
+    top.shapes(index).insert(squares)
+    print("fill %-22s %9d squares" % (name, squares.count()), flush=True)
     return left
+
+
+# Where the routes leave only strips too narrow for squares, the strips
+# themselves are the fill: parts under 1 um wide are opened away and the
+# rest is cut into pieces of at most 4 um with 0.5 um gaps
+def fill_strips(region, layer, name):
+    width = um(0.5)
+    strips = region.sized(-width, -width, 2).sized(width, width, 2)
+    bounds = strips.bbox()
+    grid = db.Region()
+    pitch = um(4.5)
+    for x in range(bounds.left, bounds.right, pitch):
+        grid.insert(db.Box(x, bounds.bottom, x + um(4.0), bounds.top))
+    pieces = strips & grid
+    grid = db.Region()
+    for y in range(bounds.bottom, bounds.top, pitch):
+        grid.insert(db.Box(bounds.left, y, bounds.right, y + um(4.0)))
+    pieces = (pieces & grid).sized(-width, -width, 2).sized(width, width, 2)
+    pieces.merge()
+    faults = pieces.space_check(um(0.42)).polygons() + pieces.width_check(um(1.0)).polygons()
+    pieces -= pieces.interacting(faults)
+    top.shapes(layout.layer(layer, 22)).insert(pieces)
+    print("fill %-22s %9d pieces" % (name, pieces.count()), flush=True)
 
 
 # -----------------------------------------------------------------------------
@@ -74,27 +124,51 @@ large_cells.merge()
 
 # Outside every cell outline the only device shapes are the fill's own, so
 # the keep-outs to drawn Activ, GatPoly, Cont and NWell (1.1 um at most) are
-# kept by the outlines alone
+# kept by the outlines alone.  Each Activ square lies under a GatPoly square
+# that encloses it by 0.3 um, past the 0.18 um end cap: Activ alone left
+# GatPoly at 12% of the chip against the 15% minimum.
 device_area = inside - every_cell.sized(um(1.1))
-fill(device_area, 1, 3.4, 3.4, 5.0, 5.0, "volans_fill_activ")
+stack = layout.create_cell("volans_fill_activ_gatpoly")
+stack.shapes(layout.layer(5, 22)).insert(db.Box(0, 0, um(4.0), um(4.0)))
+stack.shapes(layout.layer(1, 22)).insert(db.Box(um(0.3), um(0.3), um(3.7), um(3.7)))
+top.fill_region(device_area.dup().merged(), stack.cell_index(), db.Box(0, 0, um(5.0), um(5.0)),
+                None, db.Region(), db.Vector(), None)
+print("fill %-22s %9d tiles" % ("volans_fill_activ_gatpoly", len(list(stack.each_parent_inst()))), flush=True)
 
-activ_fill = db.Region(top.begin_shapes_rec(layout.find_layer(1, 22)))
-fill(device_area - activ_fill.sized(um(1.1)), 5, 5.0, 1.4, 6.4, 2.8, "volans_fill_gatpoly")
+gatpoly_fill = db.Region(top.begin_shapes_rec(layout.find_layer(5, 22)))
+fill(device_area - gatpoly_fill.sized(um(0.8)), 5, 5.0, 1.4, 6.4, 2.8, "volans_fill_gatpoly")
 
 # -----------------------------------------------------------------------------
 # Metal1 to Metal5 (MFil): 4 um squares, then 1.6 um squares in what is left
 # -----------------------------------------------------------------------------
 
 # The 0.5 um keep-out lets the small squares sit between the rails of fill
-# cells, which holds Metal1 over its least density
+# cells, which holds Metal1 over its least density.  The smaller squares go
+# between the routes, where the core's 800 um windows were under 25% with
+# one raster of 1.6 um squares.  Metal5 is read in the macros, which have none, but
+# not in the pads, whose outlines are kept clear.
+pad_cells = db.Region()
+for instance in top.each_inst():
+    if layout.cell(instance.cell_index).name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad_")):
+        pad_cells.insert(instance.bbox())
+pad_cells.merge()
 
 for number, layer in ((1, 8), (2, 10), (3, 30), (4, 50), (5, 67)):
     blocked = shapes(layer).sized(um(0.5)) + shapes(layer, 2).sized(um(0.5)) + shapes(layer, 23)
     if layer != 67:
         blocked += large_cells.sized(um(0.5))
+    else:
+        blocked += pad_cells.sized(um(0.5))
     area = inside - blocked
     left = fill(area, layer, 4.0, 4.0, 5.2, 5.2, "volans_fill_metal%d" % number)
-    fill(left, layer, 1.6, 1.6, 2.8, 2.8, "volans_fill_metal%d_small" % number)
+    if layer in (10, 30, 50):
+        placed = db.Region(top.begin_shapes_rec(layout.find_layer(layer, 22)))
+        fill_strips(left - placed.sized(um(0.5)), layer, "volans_fill_metal%d_strips" % number)
+    else:
+        placed = db.Region(top.begin_shapes_rec(layout.find_layer(layer, 22)))
+        left = fill_narrow(left - placed.sized(um(0.5)), layer, 1.6, 0.5, "volans_fill_metal%d_medium" % number)
+        placed = db.Region(top.begin_shapes_rec(layout.find_layer(layer, 22)))
+        fill_narrow(left - placed.sized(um(0.5)), layer, 1.0, 0.5, "volans_fill_metal%d_small" % number)
 
 # -----------------------------------------------------------------------------
 # TopMetal1 and TopMetal2 (TM1Fil, TM2Fil)
