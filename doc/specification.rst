@@ -525,6 +525,11 @@ the core is about 2,160 um high and the die, with the pad ring, about
 which the RTL does not bear out (run R001). The outline is frozen at RTL
 freeze.
 
+The RTL is frozen at commit b381c5b. Run R007 built the chip from it with a
+core of 1,800 x 2,162.16 um and a die of 2,541 x 2,903 um, at 54.5%
+utilization (1.289 mm\ :sup:`2` of cells after repair and 0.833 mm\ :sup:`2`
+of macros over 3.892 mm\ :sup:`2` of core).
+
 The eight state macros stand in four rows of two, flush with the west and
 east core edges, which leaves a central channel of about 230 um
 (1,800 - 2 x 784.48). Two rows sit at the north edge (R0, pins facing south)

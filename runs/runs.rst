@@ -11,9 +11,9 @@ Volans Runs
 Every run below was made with ``LANES`` = 8 at 8.51 ns, slow corner
 (1.08 V, 125 C), 5% derates and 0.25 ns setup uncertainty. Placed timing is
 the router's estimate with ideal clocks after global placement, before any
-repair. Hold is shown before hold repair for the placed runs. R005 gives the
-sign-off's own slack on the routed database (``--only slack,electrical``),
-with the worst of all modes and corners.
+repair. Hold is shown before hold repair for the placed runs. From R005 on
+the table gives the sign-off's own slack on the routed database, the worst
+of all modes and corners.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -88,6 +88,16 @@ with the worst of all modes and corners.
      - 0 (router); decks not ended
      - 1.005
      - `006-whole-signoff <006-whole-signoff.rst>`_
+   * - R007
+     - b381c5b
+     - routed, sealed and filled GDS, whole sign-off
+     - +0.271
+     - 0.000
+     - +0.078
+     - 325 tracks on 218 edges
+     - 0 (router); 3,318 (decks, all fill)
+     - 1.008
+     - `007-reset-and-budgets <007-reset-and-budgets.rst>`_
 
 Cell area is the synthesized standard-cell area, without macros (0.833 mm2)
 and pads (1.037 mm2), and before the scan swap, which adds 0.156 mm2.

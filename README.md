@@ -17,35 +17,47 @@ findings in [doc/design_review.rst](doc/design_review.rst), and the runs in
 ## Status
 
 The chip is not signed off. The flow runs from the RTL to a routed GDS with
-seal ring and fill, and the whole sign-off has run once in all three modes
-(R006, layout from commit bf8d5f4, RTL of commit 8ba366e). Every open item
-stands in `signoff/pending`.
+seal ring and fill, and the whole sign-off has run in all three modes on it:
+run R007 (RTL of commit b381c5b, layout of commit 9e5417f) passed 27 checks
+and left `drc`, `lvs` and `record` open. The decks failed on metal and
+GatPoly density and on Metal5 fill over the pads, which the fill of commit
+1906190 answers; the decks on that fill are run R008. Every open item stands
+in `signoff/pending`.
+
+RTL freeze is declared at commit b381c5b. The core is 1,800 x 2,162.16 um
+and the die 2,541 x 2,903 um, with 54.5% utilization (R007, own check).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, routed, slow corner, 5% OCV | 0 ns | +0.264 ns | R006 with the 0.5 ns repair margin, sign-off slack |
-| Hold, all modes, fast corner | 0 ns | +0.085 ns | R006, sign-off slack |
-| Slew, slow corner | 2.507 ns | 2 pins at 2.52 ns | R006, sign-off electrical |
+| Setup, routed, every mode and corner, 5% OCV | 0 ns | +0.271 ns | R007, sign-off slack |
+| Hold, every mode and corner | 0 ns | +0.078 ns | R007, sign-off slack |
+| Slew, capacitance, fanout | kit and SDC limits | passed | R007, sign-off electrical |
+| Port budgets against the pad edge | locked budgets | passed | R007, sign-off sdc |
+| Clock-domain crossings | listed schemes | passed, 471 crossings | R007, sign-off crossings |
 | Placed WNS before the tree | at least -0.43 ns | +1.071 ns | R004 |
-| Six passes of every lane in one block | at most 29,375 cycles | 24,778 | R006, bench workload |
-| Channels tracked | at least 48 | 48 | R006, bench workload |
-| Mutants caught, all / control | 85% / 70% | 90% / 95% | bench of commit after R006, sign-off mutants |
-| Coverage, lines and branches | 90% | passed | R006, sign-off coverage |
-| Utilization | 56% | 54.3% | R006, own check |
-| Clock skew, core sinks | 0.6 ns | 0.441 ns (tree database) | R006, own check |
-| Insertion delay from clk_core | 3.5 ns | 2.717 ns (tree database) | R006, own check |
-| Hold buffers | 10% of cell area | 0.59% | R006, own check |
-| Shift IR drop, four groups at 50 MHz | 2% | 1.55% | R006, own check |
-| Chain lengths | within 10% | 6.6% | R006, own check |
-| Scan flush and capture, BIST, reset X | pass | passed on the final netlist | R006, own checks |
-| Power, workload | none | 47.78 mW | R006, sign-off power |
-| IR drop | 1.6% | passed | R006, sign-off ir |
-| Cells (synthesis) | 60,000 planned in the limits | 61,240 | R006, sign-off size |
+| Six passes of every lane in one block | at most 29,375 cycles | 24,778 | R007, bench workload |
+| Channels tracked | at least 48 | 48 | R007, bench workload |
+| Mutants caught, all / control | 85% / 70% | 90% / 100% | R007, sign-off mutants (bench since extended, R008) |
+| Coverage, lines / branches | 90% / 90% | 97.4% / 95.1% | R007, sign-off coverage |
+| Utilization | 56% | 54.5% | R007, own check |
+| Clock skew, core sinks, routed | 0.6 ns | 0.353 ns | R007, own check |
+| Insertion delay from clk_core, routed | 3.5 ns | 2.436 ns | R007, own check |
+| Hold buffers | 10% of cell area | 0.83% | R007, own check |
+| Shift IR drop, four groups at 50 MHz | 2% | 1.25% | R007, own check |
+| Chain lengths | within 10% | 6.6% | R007, own check |
+| Scan flush and capture, BIST, reset X | pass | passed on the final netlist | R007, own checks |
+| Power, workload | none | 48.29 mW | R007, sign-off power |
+| IR drop | 1.6% | 0.42% | R007, sign-off ir |
+| Cells (synthesis) | 60,000 planned in the limits | 61,177 | R007, sign-off size |
+| DRC, kit deck with extra rules | no marker | 3,318 markers, density and Metal5 fill | R007, sign-off drc |
+| LVS | clean | 1 short, VDD with VSS | R007, sign-off lvs |
 
-Open: two slew pins 13 ps over (the router's timer reads them as met), the
-port budgets of the `sdc` check, the reset crossing, and DRC and LVS, which ran in a separate sign-off run that had
-not ended when these figures were written. RTL freeze is not declared,
-because the reset crossing calls for an RTL change.
+Open: the decks (R008 reruns them on the new fill) and the sign-off record,
+which only a passing run writes. The global route ends with 325 tracks of
+overflow that detailed routing clears. The bench checks only a lower bound
+on the first sample after a sample-path release, since the specification
+gives no exact figure, and the sample FIFO reports no overflow of its own
+(Interface Specification, section 1.3).
 
 ## Build and test
 
