@@ -74,3 +74,8 @@ on the placed DEF, and the floorplan check. CI runs `.ci/run`, which calls it.
 the project's own checks, and `make signoff` rebuilds every stage and runs
 the whole sign-off, the own checks and the scan checks. `build/` holds everything built and is never
 committed.
+
+Each stage is redone when the content of its inputs or the text of its
+command changes. The thread count (`THREADS`, 8 by default) is part of that
+text, because results repeat only at a fixed count, so a call with another
+count rebuilds every stage from synthesis.
