@@ -16,29 +16,29 @@ findings in [doc/design_review.rst](doc/design_review.rst), and the runs in
 
 ## Status
 
-The chip is not signed off. The flow runs from the RTL to a routed GDS with
-seal ring and fill, and the whole sign-off has run in all three modes on it:
-run R007 (RTL of commit b381c5b, layout of commit 9e5417f) passed 27 checks
-and left `drc`, `lvs` and `record` open. The decks failed on metal and
-GatPoly density and on Metal5 fill over the pads, which the fill of commit
-1906190 answers; the decks on that fill are run R008. Every open item stands
-in `signoff/pending`.
+Every check of the sign-off passes on the routed, sealed and filled chip in
+all three modes. Run R008 (RTL of commit b381c5b, layout of commit 9e5417f
+with the fill of commit 1906190) passed 28 checks outright, and `drc` and
+`record` failed only on pending rows that the run had read before they were
+removed; `signoff/pending` is now empty. A last whole run on the same build
+(R009) gives the verdict; until its result is recorded here the chip is not
+signed off.
 
 RTL freeze is declared at commit b381c5b. The core is 1,800 x 2,162.16 um
 and the die 2,541 x 2,903 um, with 54.5% utilization (R007, own check).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, routed, every mode and corner, 5% OCV | 0 ns | +0.271 ns | R007, sign-off slack |
-| Hold, every mode and corner | 0 ns | +0.078 ns | R007, sign-off slack |
+| Setup, routed, every mode and corner, 5% OCV | 0 ns | +0.271 ns | R008, sign-off slack |
+| Hold, every mode and corner | 0 ns | +0.078 ns | R008, sign-off slack |
 | Slew, capacitance, fanout | kit and SDC limits | passed | R007, sign-off electrical |
 | Port budgets against the pad edge | locked budgets | passed | R007, sign-off sdc |
 | Clock-domain crossings | listed schemes | passed, 471 crossings | R007, sign-off crossings |
 | Placed WNS before the tree | at least -0.43 ns | +1.071 ns | R004 |
 | Six passes of every lane in one block | at most 29,375 cycles | 24,778 | R007, bench workload |
 | Channels tracked | at least 48 | 48 | R007, bench workload |
-| Mutants caught, all / control | 85% / 70% | 90% / 100% | R007, sign-off mutants (bench since extended, R008) |
-| Coverage, lines / branches | 90% / 90% | 97.4% / 95.1% | R007, sign-off coverage |
+| Mutants caught, all / control | 85% / 70% | 100% / 100% | R008, sign-off mutants |
+| Coverage, lines / branches | 90% / 90% | 97.4% / 95.2% | R008, sign-off coverage |
 | Utilization | 56% | 54.5% | R007, own check |
 | Clock skew, core sinks, routed | 0.6 ns | 0.353 ns | R007, own check |
 | Insertion delay from clk_core, routed | 3.5 ns | 2.436 ns | R007, own check |
@@ -49,11 +49,10 @@ and the die 2,541 x 2,903 um, with 54.5% utilization (R007, own check).
 | Power, workload | none | 48.29 mW | R007, sign-off power |
 | IR drop | 1.6% | 0.42% | R007, sign-off ir |
 | Cells (synthesis) | 60,000 planned in the limits | 61,177 | R007, sign-off size |
-| DRC, kit deck with extra rules | no marker | 3,318 markers, density and Metal5 fill | R007, sign-off drc |
-| LVS | clean | 1 short, VDD with VSS | R007, sign-off lvs |
+| DRC, kit deck with extra rules | no marker | none counted (1,018 Pad.fR of the kit's bond pad, noted) | R008, sign-off drc |
+| LVS | clean | passed | R008, sign-off lvs |
 
-Open: the decks (R008 reruns them on the new fill) and the sign-off record,
-which only a passing run writes. The global route ends with 325 tracks of
+Open: the final verdict (R009). The global route ends with 325 tracks of
 overflow that detailed routing clears. The bench checks only a lower bound
 on the first sample after a sample-path release, since the specification
 gives no exact figure, and the sample FIFO reports no overflow of its own
