@@ -101,4 +101,8 @@ they were removed:
            not applicable: frozen, rebuilt, levels, faults
 
 ``signoff/pending`` is now empty, and a further whole run on the same build
-and files (R009) was started to give the verdict.
+and files (R009, ``build/so-r009``, 3612 s) gave the verdict:
+
+::
+
+   SIGNOFF PASS volans: 30 passed; not applicable: frozen, rebuilt, levels, faults

@@ -108,6 +108,16 @@ of all modes and corners.
      - 0 (router); 0 (decks)
      - 1.008
      - `008-fill-and-decks <008-fill-and-decks.rst>`_
+   * - R009
+     - b381c5b
+     - R008's build, whole sign-off, SIGNOFF PASS
+     - +0.271
+     - 0.000
+     - +0.078
+     - 325 tracks on 218 edges
+     - 0 (router); 0 (decks)
+     - 1.008
+     - `008-fill-and-decks <008-fill-and-decks.rst>`_
 
 Cell area is the synthesized standard-cell area, without macros (0.833 mm2)
 and pads (1.037 mm2), and before the scan swap, which adds 0.156 mm2.

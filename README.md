@@ -16,13 +16,11 @@ findings in [doc/design_review.rst](doc/design_review.rst), and the runs in
 
 ## Status
 
-Every check of the sign-off passes on the routed, sealed and filled chip in
-all three modes. Run R008 (RTL of commit b381c5b, layout of commit 9e5417f
-with the fill of commit 1906190) passed 28 checks outright, and `drc` and
-`record` failed only on pending rows that the run had read before they were
-removed; `signoff/pending` is now empty. A last whole run on the same build
-(R009) gives the verdict; until its result is recorded here the chip is not
-signed off.
+The chip is signed off: the whole sign-off ended in SIGNOFF PASS in all
+three modes on the routed, sealed and filled chip (run R009, RTL of commit
+b381c5b, layout of commit 9e5417f with the fill of commit 1906190), with
+`signoff/pending` empty. The figures below come from R007 and R008, on the
+same build.
 
 RTL freeze is declared at commit b381c5b. The core is 1,800 x 2,162.16 um
 and the die 2,541 x 2,903 um, with 54.5% utilization (R007, own check).
@@ -52,7 +50,7 @@ and the die 2,541 x 2,903 um, with 54.5% utilization (R007, own check).
 | DRC, kit deck with extra rules | no marker | none counted (1,018 Pad.fR of the kit's bond pad, noted) | R008, sign-off drc |
 | LVS | clean | passed | R008, sign-off lvs |
 
-Open: the final verdict (R009). The global route ends with 325 tracks of
+Open: nothing in the sign-off. The global route ends with 325 tracks of
 overflow that detailed routing clears. The bench checks only a lower bound
 on the first sample after a sample-path release, since the specification
 gives no exact figure, and the sample FIFO reports no overflow of its own
