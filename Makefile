@@ -280,9 +280,9 @@ $(BUILD)/equivalence/pass: $(BUILD)/placed.def $(BUILD)/synth/volans.v $(RTL_FIL
 	cp flow/pad_models.v $(BUILD)/equivalence/inputs/pad_models.v
 	cp -r $(BUILD)/synth/stages $(BUILD)/equivalence/inputs/stages
 	for stage in $(BUILD)/equivalence/inputs/stages/*.v; do cat flow/pad_models.v >> $$stage; done
-	$(file > $(BUILD)/equivalence_job.yaml,$(EQCHECK_JOB))
+	$(file > $(BUILD)/equivalence_job.yaml,$(EQUIV_JOB))
 	mv $(BUILD)/equivalence_job.yaml $(BUILD)/equivalence/job.yaml
-	cd $(realpath $(BUILD))/equivalence && $(EQCHECK_CMD) job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
+	cd $(realpath $(BUILD))/equivalence && $(EQUIV_CMD) job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
 	tail -3 $(BUILD)/equivalence/run.log
 	touch $@
 

@@ -59,10 +59,10 @@ REF_CMD       = $(GATESYN) ref --top volans_chip --threads $(THREADS) \
                 --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                 --lib $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
                 $(foreach size,$(SRAM_SIZES),--lib $(SRAM_DIR)/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
-# usage: $(EQCHECK_CMD) JOB.yaml, run in the real folder (no link on the way)
+# usage: $(EQUIV_CMD) JOB.yaml, run in the real folder (no link on the way)
 # with the inputs one folder below
-EQCHECK_CMD   = $(EQCHECK) --config
-EQCHECK_LIBS  = $(realpath $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+EQUIV_CMD     = $(EQCHECK) --config
+EQUIV_LIBS    = $(realpath $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                 $(foreach size,$(SRAM_SIZES),$(SRAM_DIR)/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib))
 
 # The placed netlist against the RTL: chains are not stitched yet, so scan_en
@@ -71,13 +71,13 @@ EQCHECK_LIBS  = $(realpath $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.li
 # would not pass the held scan_en on.  Reads past the end of some arrays leave
 # x in the reference (SV-276, UTIL-014), which golden_x: dont_care lets take
 # any value.
-define EQCHECK_JOB
+define EQUIV_JOB
 input_paths:
   - ['inputs/ref.v', 'inputs/ref.v.boxes', 'inputs/pad_models.v']
   - ['inputs/placed.v', 'inputs/ref.v.boxes', 'inputs/pad_models.v']
 verilog_design1_top: 'volans_chip'
 verilog_design2_top: 'volans_chip'
-liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQCHECK_LIBS),'$(lib)'))]
+liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]
 mode: replace
 golden_x: dont_care
 coarse_cells: true
