@@ -134,3 +134,13 @@ max    = 29375
 [[goal]]
 figure = "bench_channels"
 min    = 48
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Fixed at RTL freeze: 2.122 mm2 of cells after repair and macros fill 56% of a
+# core 1,800 um wide and 557 rows high, inside the pad ring's 370 um a side
+[[goal]]
+figure = "die_area_um2"
+max    = 7235000
