@@ -107,6 +107,7 @@ package volans_bench_pkg;
 
     function void set_nominal_duration();
       nominal_duration = real'(BLOCK_SAMPLES) * 61.09 / core_period * real'(ts_increment) / 4294967296.0;
+      tag_sample_lsb   = nominal_duration / real'(BLOCK_SAMPLES);
     endfunction
 
     task poll_tag();
@@ -329,9 +330,17 @@ package volans_bench_pkg;
     // Tracking sessions
     // ===========================================================================
 
-    task chip_reset();
+    // An aligned release comes half a period after an edge, so that the edge
+    // at which the synchronizer lets the core run is known exactly
+    task chip_reset(input logic aligned = 1'b0);
+      longint start;
       bench_rst_n = 1'b0;
       #200;
+      if (aligned) begin
+        start = cycle;
+        wait (cycle != start);
+        #(core_period / 2.0);
+      end
       bench_rst_n = 1'b1;
       release_cycle = cycle;
       ctrl         = 32'h3;
@@ -1274,6 +1283,90 @@ package volans_bench_pkg;
       wait_cycles(12000);
       if (pin_pps_out || pin_tp_out || pps_rise.size() != 0 || tp_edge.size() != 0)
         fail("1PPS or time pulse active with its enable off");
+
+      pps_latency();
+    endtask
+
+    // ===========================================================================
+    // 1PPS latency
+    // ===========================================================================
+
+    logic [95:0] ts_offset;
+
+    // Time scale after core edge n at the reset increment. The second stage
+    // of the reset synchronizer rises at edge release_cycle + 2, and the first
+    // increment is added at the next edge.
+    function logic [95:0] ts_model(longint at);
+      return 96'(at - release_cycle - 2) * 96'(ts_increment) + ts_offset;
+    endfunction
+
+    // First edge after which the seconds field reads the given second
+    function longint rollover_edge(logic [31:0] second);
+      logic [127:0] distance;
+      distance = (128'(second) << 64) - 128'(ts_offset);
+      return release_cycle + 2 + longint'((distance + 128'(ts_increment) - 128'd1) / 128'(ts_increment));
+    endfunction
+
+    // Host steps bring each of three seconds about 3,000 cycles ahead, and the
+    // rise of pps_out is timed against the model's rollover. A step adds the
+    // same amount whichever cycle it lands in, so the model needs only its
+    // value. pps_out is read a quarter period after each edge.
+    task pps_latency();
+      logic [95:0] aim;
+      logic [95:0] earlier;
+      logic [95:0] later;
+      logic [63:0] step;
+      longint      rollover;
+      longint      rise;
+      longint      seen;
+      int          latency;
+      int          least;
+      int          most;
+
+      chip_reset(1'b1);
+      ts_offset = '0;
+      reg_write(ADDR_PPS_WIDTH, 32'd2000);
+      ctrl = ctrl | CTRL_PPS_EN;
+      reg_write(ADDR_CTRL, ctrl);
+      least = 1000;
+      most  = -1000;
+      for (int second = 1; second <= 3; second++) begin
+        aim  = ts_model(cycle + 3000);
+        step = {32'(second), 32'h0} - aim[95:32];
+        reg_write(ADDR_TS_STEP_SEC, step[63:32]);
+        reg_write(ADDR_TS_STEP_FRAC, step[31:0]);
+        reg_write(ADDR_TS_STEP_GO, 32'h1);
+        ts_offset = ts_offset + {step, 32'h0};
+        rollover  = rollover_edge(32'(second));
+        earlier   = ts_model(rollover - 1);
+        later     = ts_model(rollover);
+        if (later[95:64] != 32'(second) || earlier[95:64] != 32'(second - 1))
+          fail($sformatf("1PPS model: seconds %0d and %0d at edges %0d and %0d", earlier[95:64], later[95:64],
+                         rollover - 1, rollover));
+        if (rollover < cycle + 100) fail($sformatf("1PPS: second %0d rolls over before the step is done", second));
+
+        rise = -1;
+        while (cycle < rollover + 20) begin
+          seen = cycle;
+          wait (cycle != seen);
+          #(core_period / 4.0);
+          if (pin_pps_out && rise < 0) rise = cycle;
+        end
+        if (rise < 0) begin
+          fail($sformatf("1PPS: no rise within 20 cycles of second %0d at edge %0d", second, rollover));
+          continue;
+        end
+        latency = int'(rise - rollover);
+        $display("second %0d at edge %0d, pps_out rises at edge %0d", second, rollover, rise);
+        if (latency < least) least = latency;
+        if (latency > most) most = latency;
+      end
+
+      $display("BENCH latency pps cycles=%0d min=%0d max=%0d rollovers=3 (limit 3)", most, least, most);
+      if (least < 0 || most > 3) begin
+        fail($sformatf("1PPS %0d to %0d cycles after the seconds rollover, limit 0 to 3", least, most));
+        $error("1PPS latency %0d to %0d cycles outside 0 to 3", least, most);
+      end
     endtask
 
     // ===========================================================================
@@ -1748,7 +1841,19 @@ package volans_bench_pkg;
         "filter":       test_filter();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
+      if (tag_records > 0) report_tag_capture();
     endtask
+
+    // The capture delay itself lies inside the chip, so the bench gives the
+    // sample whose time each tag holds, against the epoch's own sample
+    function void report_tag_capture();
+      $display("BENCH latency epoch_to_tag offset_min=%0d offset_max=%0d records=%0d lanes=%0d (limit 6, constant)",
+               tag_offset_min, tag_offset_max, tag_records, $countones(tag_lanes));
+      if (tag_offset_min != 0 || tag_offset_max != 0) begin
+        fail($sformatf("tags taken %0d to %0d samples from their epochs", tag_offset_min, tag_offset_max));
+        $error("epoch to tag capture offset %0d to %0d cycles, not 0", tag_offset_min, tag_offset_max);
+      end
+    endfunction
   endclass
 
 endpackage

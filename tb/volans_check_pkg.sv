@@ -574,6 +574,7 @@ package volans_check_pkg;
         end
         void'(expected[c].pop_front());
         void'(received[c].pop_front());
+        tag_offset_add(e, r);
         if (!records_equal(e, r)) begin
           fail($sformatf("record of block %0d sample %0d\n    expected %s\n    read     %s",
                          e.block, e.sample, record_text(e), record_text(r)));
@@ -605,6 +606,34 @@ package volans_check_pkg;
     n = 0;
     for (int c = 0; c < CHANNELS; c++) if (matched_valid[c] > 0) n++;
     return n;
+  endfunction
+
+  // ===========================================================================
+  // Tag capture
+  // ===========================================================================
+
+  // Samples between a record's epoch and the sample whose time its tag holds,
+  // from the tag read against the model's. A pass takes one sample a cycle,
+  // so this is the capture delay's error in cycles.
+  real              tag_sample_lsb;
+  int               tag_records    = 0;
+  int               tag_offset_min = 0;
+  int               tag_offset_max = 0;
+  logic [LANES-1:0] tag_lanes      = '0;
+
+  function automatic void tag_offset_add(record_t e, record_t r);
+    logic signed [63:0] difference;
+    real                samples;
+    int                 offset;
+    difference = $signed({r.word[4], r.word[5]} - {e.word[4], e.word[5]});
+    samples    = real'(difference) / tag_sample_lsb;
+    if (samples > 1.0e6) samples = 1.0e6;
+    if (samples < -1.0e6) samples = -1.0e6;
+    offset = int'(samples);
+    if (tag_records == 0 || offset < tag_offset_min) tag_offset_min = offset;
+    if (tag_records == 0 || offset > tag_offset_max) tag_offset_max = offset;
+    tag_records++;
+    tag_lanes = tag_lanes | (LANES'(1) << (e.channel / 6));
   endfunction
 
   // ===========================================================================
