@@ -1,20 +1,24 @@
 # =============================================================================
 # clock_tree.tcl
-# Core-domain sinks of the group clock muxes and their arrivals
+# Sinks of the clock muxes and their arrivals
 # =============================================================================
 
-# Walks the netlist from each group mux output through buffers, inverters
-# and clock gates.  A register clock pin or a macro clock pin ends a branch
-# as a sink; any other pin ends it as a stray and is listed.
-proc clock_tree_walk {} {
+# Walks the netlist from each mux output, the group muxes unless others are
+# given, through buffers, inverters and clock gates.  A register clock pin
+# or a macro clock pin ends a branch as a sink; any other pin ends it as a
+# stray and is listed.
+proc clock_tree_walk {{muxes {}}} {
+    if {[llength $muxes] == 0} {
+        set muxes $::checks(group_muxes)
+    }
     set sinks {}
     set buffers 0
     set strays {}
     set seen {}
-    foreach mux $::checks(group_muxes) {
+    foreach mux $muxes {
         set inst [get_cells -quiet $mux]
         if {$inst eq ""} {
-            check_fail "no group clock mux $mux"
+            check_fail "no clock mux $mux"
         }
         set outputs [get_pins -of_objects $inst -filter "direction == output"]
         set group {}
@@ -56,39 +60,83 @@ proc clock_tree_walk {} {
     list $sinks $buffers $strays
 }
 
-# Late arrival of the rising core clock at each sink in one corner, which is
-# its latency from the clock pad, since the clock has no source latency
-proc clock_tree_arrivals {corner pins} {
-    set clock $::checks(core_clock)
+# Late arrival of the rising transition at each sink in one scene, from the
+# core clock unless another is given, counted from the clock edge that
+# starts it.  That transition is the active edge of every flop and macro
+# and the closing edge of a lockup latch.  The clocks have no source
+# latency, so this is the latency from the clock pad.
+proc clock_tree_arrivals {scene pins {clock ""}} {
+    if {$clock eq ""} {
+        set clock $::checks(core_clock)
+    }
+
+    clock_tree_scene $scene
+    set object [get_clocks -quiet $clock]
+    if {$object eq ""} {
+        check_fail "no clock $clock in the $scene scene"
+    }
+    lassign [$object waveform] rise fall
+    set edges [dict create ^ [sta::time_sta_ui $rise] v [sta::time_sta_ui $fall]]
+
     set arrivals {}
     foreach pin $pins {
-        with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+        with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
         set found {}
         foreach line [split [string trim $text] \n] {
             if {[string trim $line] eq ""} continue
             if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> name edge - late]} {
                 check_fail "unparsed arrival line at [get_full_name $pin]: $line"
             }
-            if {$name eq $clock && $edge eq "^"} {
-                set found $late
+            if {$name eq $clock && [string is double -strict $late]} {
+                set found [expr {$late - [dict get $edges $edge]}]
             }
         }
-        if {![string is double -strict $found]} {
-            check_fail "no $clock arrival at [get_full_name $pin] in the $corner corner"
+        if {$found eq ""} {
+            check_fail "no $clock arrival at [get_full_name $pin] in the $scene scene"
         }
         dict set arrivals [get_full_name $pin] $found
     }
     return $arrivals
 }
 
+# Constraints and clocks are read in the mode of the command scene, whatever
+# mode read_sdc names.  The timer's set_scene calls a command that this
+# build lacks, so the scene is set through the call beneath it.
+proc clock_tree_scene {scene} {
+    set object [sta::find_scene $scene]
+    if {$object eq "NULL" || $object eq ""} {
+        check_fail "no timing scene $scene"
+    }
+    sta::set_cmd_scene $object
+}
+
 # Loads the layout in every corner of the targets with functional
-# constraints and propagated clocks
-proc clock_tree_load {def} {
-    layout_read_corners $def $::checks(timing_corners)
+# constraints, and with each test mode given in scenes MODE_CORNER of its
+# own, all with propagated clocks
+proc clock_tree_load {def {test_modes {}}} {
+    set corners $::checks(timing_corners)
+
+    # The timer drops its unnamed first mode, constraints and all, when a
+    # named mode is made, so the functional mode is named before any read
+    set_mode func
+    layout_read_corners $def $corners
     layout_read $def
     read_sdc [check_file $::checks(func_sdc) constraints]
     # Clock nets get wires in the estimate only once the clocks propagate
     set_propagated_clock [all_clocks]
-    set parasitics [layout_parasitics $::checks(timing_corners)]
-    puts "parasitics $parasitics, corners $::checks(timing_corners)"
+
+    set scenes $corners
+    foreach mode $test_modes {
+        set_mode $mode
+        foreach corner $corners {
+            define_scene ${mode}_$corner -mode $mode -liberty $::layout_liberty($corner)
+            lappend scenes ${mode}_$corner
+        }
+        clock_tree_scene ${mode}_[lindex $corners 0]
+        read_sdc -mode $mode [check_file $::checks(${mode}_sdc) constraints]
+        set_propagated_clock [all_clocks]
+    }
+
+    set parasitics [layout_parasitics $scenes]
+    puts "parasitics $parasitics, corners $corners, modes [concat func $test_modes]"
 }

@@ -65,11 +65,16 @@ proc layout_read_corners {def corners} {
             set options [list -corner $corner]
         }
         lassign [dict get $files $corner] cells pads suffix
-        read_liberty {*}$options [check_file [file join $::platform_dir lib $cells.lib] Liberty]
-        read_liberty {*}$options [check_file [file join $::platform_dir lib $pads.lib] Liberty]
+        set paths [list [check_file [file join $::platform_dir lib $cells.lib] Liberty] \
+                       [check_file [file join $::platform_dir lib $pads.lib] Liberty]]
         foreach type $types {
-            read_liberty {*}$options [check_file [file join $::kit_dir sg13g2_sram lib ${type}_$suffix.lib] Liberty]
+            lappend paths [check_file [file join $::kit_dir sg13g2_sram lib ${type}_$suffix.lib] Liberty]
         }
+        foreach path $paths {
+            read_liberty {*}$options $path
+        }
+        # Scenes of further modes take the same files
+        set ::layout_liberty($corner) $paths
     }
 }
 

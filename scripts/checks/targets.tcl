@@ -12,6 +12,7 @@ set ::checks(final_def)     build/volans/final.def
 set ::checks(synth_netlist) build/volans/synth.v
 set ::checks(func_sdc)      constraints/volans_func.sdc
 set ::checks(shift_sdc)     constraints/volans_shift.sdc
+set ::checks(capture_sdc)   constraints/volans_capture.sdc
 set ::checks(build_dir)     build/checks
 
 # -----------------------------------------------------------------------------
@@ -33,6 +34,13 @@ set ::checks(core_clock)      clk_core
 set ::checks(core_clock_pad)  u_pad_clk_core
 set ::checks(group_muxes)     {u_core.u_clkrst.u_core_mux0.u_cell u_core.u_clkrst.u_core_mux1.u_cell
                                u_core.u_clkrst.u_core_mux2.u_cell u_core.u_clkrst.u_core_mux3.u_cell}
+# Test clock that each group mux passes, in the order above
+set ::checks(group_scan_clocks) {scan_clk0 scan_clk1 scan_clk2 scan_clk3}
+# Muxes of the other branches: mux, functional clock, test clock
+set ::checks(branch_muxes) {
+    u_core.u_clkrst.u_smp_mux.u_cell  smp_clk   scan_clk0
+    u_core.u_clkrst.u_spi_mux.u_cell  spi_sclk  scan_clk3
+}
 set ::checks(skew_limit_ns)      0.6
 set ::checks(insertion_limit_ns) 3.5
 set ::checks(timing_corners)     {slow fast}

@@ -12,7 +12,7 @@ SCAN_MAP       ?= build/volans/chain_map.txt
 SCAN_NETLIST   ?= build/volans/final.v
 SCAN_REFERENCE ?= build/volans/placed.v
 
-.PHONY: scan-stitch chain-balance chain-balance-case scan-shift-sim scan-capture-sim scan-case
+.PHONY: scan-stitch chain-balance chain-balance-case scan-shift-sim scan-capture-sim scan-case scan-lockup-case
 
 # Stitch a copy in build/scan, with the netlist before stitching as the
 # capture reference
@@ -46,3 +46,15 @@ scan-case: $(SCAN_BUILD)/stitched.odb
 	! SCAN_WORK=$(SCAN_BUILD)/case_shift python3 scripts/scan/scan_shift_sim.py $(SCAN_BUILD)/skipped_flop.v $(SCAN_BUILD)/chain_map.txt
 	! SCAN_WORK=$(SCAN_BUILD)/case_capture python3 scripts/scan/scan_capture_sim.py $(SCAN_BUILD)/skipped_flop.v \
 	    $(SCAN_BUILD)/placed.v $(SCAN_BUILD)/chain_map.txt
+
+# Must fail in the shift simulation, with exactly one chain short: a lockup
+# latch between two groups taken out of the stitched design
+scan-lockup-case: $(SCAN_BUILD)/stitched.odb
+	ODB_FILE=$(SCAN_BUILD)/stitched.odb CHAIN_MAP_FILE=$(SCAN_BUILD)/chain_map.txt \
+	    NETLIST_FILE=$(SCAN_BUILD)/missing_lockup.v $(PNR_SCRIPT) tests/cases/scan/missing_lockup.tcl \
+	    > $(SCAN_BUILD)/lockup_case.log 2>&1 || { tail -20 $(SCAN_BUILD)/lockup_case.log; exit 1; }
+	grep -E "^Chain " $(SCAN_BUILD)/lockup_case.log
+	! SCAN_WORK=$(SCAN_BUILD)/lockup_shift python3 scripts/scan/scan_shift_sim.py $(SCAN_BUILD)/missing_lockup.v \
+	    $(SCAN_BUILD)/chain_map.txt > $(SCAN_BUILD)/lockup_shift.log
+	cat $(SCAN_BUILD)/lockup_shift.log
+	grep -q "^FAIL scan_shift_sim: 7 of 8 chains flushed" $(SCAN_BUILD)/lockup_shift.log

@@ -14,17 +14,21 @@ DIEAREA ( 0 0 ) ( 3000000 3000000 ) ;
 ROW ROW_0 CoreSite 0 0 N DO 6000 BY 1 STEP 480 0 ;
 ROW ROW_1 CoreSite 0 2996220 N DO 6000 BY 1 STEP 480 0 ;
 
-COMPONENTS 22 ;
+COMPONENTS 26 ;
     - u_pad_clk_core sg13g2_IOPadIn + FIXED ( 1400000 2820000 ) S ;
     - u_core.u_clkrst.u_core_mux0.u_cell sg13g2_mux2_2 + PLACED ( 1000000 2400000 ) N ;
     - u_core.u_clkrst.u_core_mux1.u_cell sg13g2_mux2_2 + PLACED ( 1100000 2400000 ) N ;
     - u_core.u_clkrst.u_core_mux2.u_cell sg13g2_mux2_2 + PLACED ( 1200000 2400000 ) N ;
     - u_core.u_clkrst.u_core_mux3.u_cell sg13g2_mux2_2 + PLACED ( 1300000 2400000 ) N ;
+    - u_core.u_clkrst.u_smp_mux.u_cell sg13g2_mux2_2 + PLACED ( 1400000 2400000 ) N ;
+    - u_core.u_clkrst.u_spi_mux.u_cell sg13g2_mux2_2 + PLACED ( 1500000 2400000 ) N ;
     - u_near sg13g2_dfrbpq_1 + PLACED ( 1000000 2380000 ) N ;
     - u_group1 sg13g2_dfrbpq_1 + PLACED ( 1100000 2380000 ) N ;
     - u_group2 sg13g2_dfrbpq_1 + PLACED ( 1200000 2380000 ) N ;
     - u_group3 sg13g2_dfrbpq_1 + PLACED ( 1300000 2380000 ) N ;
     - u_far sg13g2_dfrbpq_1 + PLACED ( 200000 200000 ) N ;
+    - u_sample sg13g2_dfrbpq_1 + PLACED ( 1400000 2380000 ) N ;
+    - u_spi sg13g2_dfrbpq_1 + PLACED ( 1500000 2380000 ) N ;
     - u_chain0 sg13g2_buf_1 + PLACED ( 2800000 2400000 ) N ;
     - u_chain1 sg13g2_buf_1 + PLACED ( 200000 2220000 ) N ;
     - u_chain2 sg13g2_buf_1 + PLACED ( 2800000 2040000 ) N ;
@@ -82,12 +86,23 @@ PINS 42 ;
     - scan_out[7] + NET scan_out[7] + DIRECTION OUTPUT + USE SIGNAL ;
 END PINS
 
-NETS 19 ;
+# The scan clocks reach the muxes straight from their pins, and the sample
+# and SPI branches have one sink each
+NETS 27 ;
     - clk_core ( PIN clk_core ) ( u_pad_clk_core pad ) ;
     - clk_pad ( u_pad_clk_core p2c ) ( u_core.u_clkrst.u_core_mux0.u_cell A0 ) ( u_core.u_clkrst.u_core_mux1.u_cell A0 )
       ( u_core.u_clkrst.u_core_mux2.u_cell A0 ) ( u_core.u_clkrst.u_core_mux3.u_cell A0 ) ;
+    - smp_clk ( PIN smp_clk ) ( u_core.u_clkrst.u_smp_mux.u_cell A0 ) ;
+    - spi_sclk ( PIN spi_sclk ) ( u_core.u_clkrst.u_spi_mux.u_cell A0 ) ;
+    - scan_clk0 ( PIN scan_clk0 ) ( u_core.u_clkrst.u_core_mux0.u_cell A1 ) ( u_core.u_clkrst.u_smp_mux.u_cell A1 ) ;
+    - scan_clk1 ( PIN scan_clk1 ) ( u_core.u_clkrst.u_core_mux1.u_cell A1 ) ;
+    - scan_clk2 ( PIN scan_clk2 ) ( u_core.u_clkrst.u_core_mux2.u_cell A1 ) ;
+    - scan_clk3 ( PIN scan_clk3 ) ( u_core.u_clkrst.u_core_mux3.u_cell A1 ) ( u_core.u_clkrst.u_spi_mux.u_cell A1 ) ;
     - test_mode ( PIN test_mode ) ( u_core.u_clkrst.u_core_mux0.u_cell S ) ( u_core.u_clkrst.u_core_mux1.u_cell S )
-      ( u_core.u_clkrst.u_core_mux2.u_cell S ) ( u_core.u_clkrst.u_core_mux3.u_cell S ) ;
+      ( u_core.u_clkrst.u_core_mux2.u_cell S ) ( u_core.u_clkrst.u_core_mux3.u_cell S )
+      ( u_core.u_clkrst.u_smp_mux.u_cell S ) ( u_core.u_clkrst.u_spi_mux.u_cell S ) ;
+    - clk_sample ( u_core.u_clkrst.u_smp_mux.u_cell X ) ( u_sample CLK ) ;
+    - clk_spi ( u_core.u_clkrst.u_spi_mux.u_cell X ) ( u_spi CLK ) ;
     - clk_group0 ( u_core.u_clkrst.u_core_mux0.u_cell X ) ( u_near CLK ) ( u_chain0 A ) ;
     - clk_group1 ( u_core.u_clkrst.u_core_mux1.u_cell X ) ( u_group1 CLK ) ;
     - clk_group2 ( u_core.u_clkrst.u_core_mux2.u_cell X ) ( u_group2 CLK ) ;
