@@ -16,8 +16,9 @@ create_clock -name clk_core  -period 8.510 [get_ports clk_core]
 create_clock -name smp_clk   -period 61.09 [get_ports smp_clk]
 create_clock -name spi_sclk  -period 50.00 [get_ports spi_sclk]
 
-# The scan clocks are aligned as in capture, which times every path between
-# groups; shift staggers them and leaves those paths without a hold check
+# The scan clocks are aligned as in capture.  The shift mode staggers them by
+# 5 ns and times the chains' paths between groups at those edges, setup and
+# hold, so the repair here sees the tighter hold of aligned edges.
 create_clock -name scan_clk0 -period 20.0 [get_ports scan_clk0]
 create_clock -name scan_clk1 -period 20.0 [get_ports scan_clk1]
 create_clock -name scan_clk2 -period 20.0 [get_ports scan_clk2]

@@ -68,17 +68,22 @@ set_false_path -hold -from [get_ports {smp_data[*] spi_mosi spi_cs_n}]
 set_false_path -hold -to [get_ports {spi_miso host_irq pps_out tp_out}]
 
 # -----------------------------------------------------------------------------
-# Paths between clock groups
+# Pins that scan_en deselects
 # -----------------------------------------------------------------------------
 
-# Each chain stays within its group, so a path from one group to another only
-# reaches functional inputs, which scan_en deselects.  They are bounded to one
-# tester cycle because the staggered edges would leave them as little as 5 ns.
-set_max_delay 20.0 -ignore_clock_latency -from [get_clocks scan_clk0] -to [get_clocks {scan_clk1 scan_clk2 scan_clk3}]
-set_max_delay 20.0 -ignore_clock_latency -from [get_clocks scan_clk1] -to [get_clocks {scan_clk0 scan_clk2 scan_clk3}]
-set_max_delay 20.0 -ignore_clock_latency -from [get_clocks scan_clk2] -to [get_clocks {scan_clk0 scan_clk1 scan_clk3}]
-set_max_delay 20.0 -ignore_clock_latency -from [get_clocks scan_clk3] -to [get_clocks {scan_clk0 scan_clk1 scan_clk2}]
-set_false_path -hold -from [get_clocks scan_clk0] -to [get_clocks {scan_clk1 scan_clk2 scan_clk3}]
-set_false_path -hold -from [get_clocks scan_clk1] -to [get_clocks {scan_clk0 scan_clk2 scan_clk3}]
-set_false_path -hold -from [get_clocks scan_clk2] -to [get_clocks {scan_clk0 scan_clk1 scan_clk3}]
-set_false_path -hold -from [get_clocks scan_clk3] -to [get_clocks {scan_clk0 scan_clk1 scan_clk2}]
+# Paths between groups are timed at the staggered edges, so the chains' own
+# crossings through the lockup latches keep their setup and hold checks.  The
+# pins below capture nothing while scan_en is high, and their paths between
+# groups would otherwise be held to the 5 ns between two group edges.
+
+# Every scan flop takes SCD in shift, so its functional data pin is unused
+set scan_flops [get_cells -filter "ref_name =~ sg13g2_sdfrbpq_*" *]
+set_false_path -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+
+# Every clock gate is held open by its test enable, so its enable is unused
+set clock_gates [get_cells -filter "ref_name =~ sg13g2_slgcp_*" *]
+set_false_path -to [get_pins -of_objects $clock_gates -filter "lib_pin_name == GATE"]
+
+# The macros hold no chain bit and drive only functional data pins
+set macros [get_cells -filter "ref_name =~ RM_IHPSG13_1P_*" *]
+set_false_path -to [get_pins -of_objects $macros -filter "direction == input && lib_pin_name != A_CLK && lib_pin_name != A_BIST_CLK"]
