@@ -84,6 +84,8 @@ set_false_path -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"
 set clock_gates [get_cells -filter "ref_name =~ sg13g2_slgcp_*" *]
 set_false_path -to [get_pins -of_objects $clock_gates -filter "lib_pin_name == GATE"]
 
-# The macros hold no chain bit and drive only functional data pins
+# The macros hold no chain bit and drive only functional data pins.  Their
+# clocks, A_DLY and A_BIST_EN have no timing check.
 set macros [get_cells -filter "ref_name =~ RM_IHPSG13_1P_*" *]
-set_false_path -to [get_pins -of_objects $macros -filter "direction == input && lib_pin_name != A_CLK && lib_pin_name != A_BIST_CLK"]
+set macro_inputs [get_pins -of_objects $macros -filter "direction == input && lib_pin_name != A_CLK && lib_pin_name != A_BIST_CLK"]
+set_false_path -to [get_pins $macro_inputs -filter "lib_pin_name != A_DLY && lib_pin_name != A_BIST_EN"]
