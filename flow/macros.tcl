@@ -78,9 +78,8 @@ if {[lsort -integer [dict keys $lane_macros]] ne {0 1 2 3 4 5 6 7}} {
 }
 
 lassign [size_of [dict get $lane_macros 0]] lane_width lane_height
-set band_scale [expr {max(1.0, ($core_top - $core_bottom - 4 * $lane_height) / ($::volans_plan_core_height_um - 4 * $lane_height))}]
-set outer_band [expr {$::volans_outer_band_um * $band_scale}]
-set inner_band [expr {$::volans_inner_band_um * $band_scale}]
+set outer_band $::volans_outer_band_um
+set inner_band $::volans_inner_band_um
 set row_bottoms [list \
     [expr {$core_top - $lane_height}] \
     [expr {$core_top - 2 * $lane_height - $outer_band}] \
@@ -90,8 +89,24 @@ set row_orients {R0 R0 MX MX}
 
 dict for {lane inst} $lane_macros {
     set row [expr {$lane / 2}]
+    set inner [expr {$row == 1 || $row == 2}]
     set x [expr {$lane % 2 == 0 ? $core_left : $core_right - $lane_width}]
+    if {$lane % 2 == 0 && $inner} {
+        set x [expr {$x + $::volans_end_channel_um}]
+    }
     place_with_halo $inst $x [lindex $row_bottoms $row] [lindex $row_orients $row]
+}
+
+# The end channels carry wires only
+dict for {lane inst} $lane_macros {
+    set row [expr {$lane / 2}]
+    if {$lane % 2 || ($row != 1 && $row != 2)} continue
+    set box [$inst getBBox]
+    set pin   [expr {round($::volans_pin_halo_um * $dbu)}]
+    set other [expr {round($::volans_other_halo_um * $dbu)}]
+    set below [expr {[lindex $row_orients $row] eq "R0" ? $pin : $other}]
+    set above [expr {[lindex $row_orients $row] eq "R0" ? $other : $pin}]
+    odb::dbBlockage_create $block [$core xMin] [expr {[$box yMin] - $below}] [expr {[$box xMin] - $other}] [expr {[$box yMax] + $above}]
 }
 
 # -----------------------------------------------------------------------------

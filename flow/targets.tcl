@@ -4,21 +4,27 @@
 # =============================================================================
 
 # Utilization counts standard cells after repair plus macros over the core.
-# Repair and the clock tree are taken to add 15% to the synthesized and
-# swapped cell area.  Placement spends part of that, so a placed design lies
-# at most 6 points under the target and never over it.
+# Repair and the clock tree added 10.4% to the synthesized and swapped cell
+# area at run R007 (1.289 mm2 from 1.168 mm2), so the outline takes 10%.
+# Placement spends part of that, so a placed design lies at most 6 points
+# under the target and never over it.
 set ::volans_target_utilization 0.56
-set ::volans_repair_growth      1.15
+set ::volans_repair_growth      1.10
 set ::volans_placed_margin      0.06
 
 # Core width follows the two macro columns and the central channel.  The
-# bands hold their plan heights at the plan's core height and grow with the
-# core when the cells need more.
+# lane bands keep the heights that they had at run R007, where each lane's
+# logic filled its band to 60 to 80%, and the central band takes the rest.
 set ::volans_channel_um            231.04
-set ::volans_plan_core_height_um   1525.0
-set ::volans_outer_band_um         160.0
-set ::volans_inner_band_um         130.0
+set ::volans_outer_band_um         240.4
+set ::volans_inner_band_um         195.3
 set ::volans_least_central_band_um 600.0
+
+# The inner rows' west macros stand in from the west core edge, so that the
+# wires between a lane's band and the central band can pass their west ends
+# inside the core.  At run R009 such wires went round outside the core and
+# made most of the global route's overflow.
+set ::volans_end_channel_um 60.48
 
 # Ring, bond pads and seal ring between the core and the die edge
 set ::volans_core_margin_um 370.0

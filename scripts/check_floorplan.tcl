@@ -96,8 +96,9 @@ foreach inst $macros {
         fault "$name faces its pins $facing, the plan has $wanted_facing"
     }
 
-    if {[$box xMin] != [$core xMin] && [$box xMax] != [$core xMax]} {
-        fault "$name is not flush with the west or east core edge"
+    set end_channel [expr {round($::volans_end_channel_um * $dbu)}]
+    if {[$box xMin] != [$core xMin] && [$box xMax] != [$core xMax] && [$box xMin] != [$core xMin] + $end_channel} {
+        fault "$name is neither flush with the west or east core edge nor at the end channel"
     }
 
     set pin   [expr {round($::volans_pin_halo_um * $dbu)}]
