@@ -74,18 +74,19 @@ set_false_path -hold -to [get_ports {spi_miso host_irq pps_out tp_out}]
 # Paths between groups are timed at the staggered edges, so the chains' own
 # crossings through the lockup latches keep their setup and hold checks.  The
 # pins below capture nothing while scan_en is high, and their paths between
-# groups would otherwise be held to the 5 ns between two group edges.
+# groups would otherwise be held to the 5 ns between two group edges.  They
+# are bounded to one tester cycle instead and keep their hold checks.
 
 # Every scan flop takes SCD in shift, so its functional data pin is unused
 set scan_flops [get_cells -filter "ref_name =~ sg13g2_sdfrbpq_*" *]
-set_false_path -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+set_max_delay 20.0 -ignore_clock_latency -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
 
 # Every clock gate is held open by its test enable, so its enable is unused
 set clock_gates [get_cells -filter "ref_name =~ sg13g2_slgcp_*" *]
-set_false_path -to [get_pins -of_objects $clock_gates -filter "lib_pin_name == GATE"]
+set_max_delay 20.0 -ignore_clock_latency -to [get_pins -of_objects $clock_gates -filter "lib_pin_name == GATE"]
 
 # The macros hold no chain bit and drive only functional data pins.  Their
 # clocks, A_DLY and A_BIST_EN have no timing check.
 set macros [get_cells -filter "ref_name =~ RM_IHPSG13_1P_*" *]
 set macro_inputs [get_pins -of_objects $macros -filter "direction == input && lib_pin_name != A_CLK && lib_pin_name != A_BIST_CLK"]
-set_false_path -to [get_pins $macro_inputs -filter "lib_pin_name != A_DLY && lib_pin_name != A_BIST_EN"]
+set_max_delay 20.0 -ignore_clock_latency -to [get_pins $macro_inputs -filter "lib_pin_name != A_DLY && lib_pin_name != A_BIST_EN"]
