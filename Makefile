@@ -336,7 +336,11 @@ SCAN_MAKE := $(MAKE) --no-print-directory -f scripts/scan/scan.mk THREADS=$(THRE
 
 signoff: all
 	status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/volans.toml -j $(THREADS) --out build/signoff-full || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	$(SCAN_MAKE) chain-balance scan-shift-sim scan-capture-sim || status=1; \
 	exit $$status
+
+# Hand-off views of the final layout
+include flow/views.mk
