@@ -31,7 +31,7 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/targets.tcl flow/outline.tcl flow/pads.
                      flow/scan_swap.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/tracks.tcl flow/supply_checks.tcl flow/constraint_checks.tcl
 PLACE_SCRIPTS     := flow/config.mk flow/post_place.tcl flow/constraint_checks.tcl flow/placed_report.tcl
 SCAN_SCRIPTS      := flow/config.mk flow/closing.mk flow/pre_resize.tcl $(wildcard flow/scan_stitch.tcl)
-CTS_SCRIPTS       := flow/config.mk flow/closing.mk flow/post_cts.tcl $(FLOW_SDC)
+CTS_SCRIPTS       := flow/config.mk flow/closing.mk flow/post_cts.tcl flow/scan_clock_balance.tcl $(FLOW_SDC)
 GRT_SCRIPTS       := flow/config.mk flow/closing.mk flow/route.mk flow/pre_global_route.tcl
 ROUTE_SCRIPTS     := flow/config.mk flow/closing.mk flow/route.mk flow/post_route.tcl flow/extraction.tcl
 FINAL_SCRIPTS     := flow/config.mk flow/closing.mk flow/route.mk
@@ -334,10 +334,13 @@ function:
 # part runs even when an earlier one fails, and the target fails if any did.
 SCAN_MAKE := $(MAKE) --no-print-directory -f scripts/scan/scan.mk THREADS=$(THREADS)
 
+# --record or --release for the sign-off command
+SIGNOFF_FLAGS ?=
+
 signoff: all
 	status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
-	signoff run signoff/volans.toml -j $(THREADS) --out build/signoff-full || status=1; \
+	signoff run signoff/volans.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-full || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	$(SCAN_MAKE) chain-balance scan-shift-sim scan-capture-sim || status=1; \
 	exit $$status
