@@ -109,6 +109,19 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
        "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# The die's abstract and its timing models, as make views writes them
+[[rebuilt]]
+committed = "views/volans.lef"
+built     = "build/volans/views/volans.lef"
+
+[[rebuilt]]
+committed = "views/volans_*.lib"
+built     = "build/volans/views/volans_*.lib"
+
+# ------------------------------------------------------------------------------
 # Clock-domain crossings
 # ------------------------------------------------------------------------------
 
