@@ -77,9 +77,15 @@ set_false_path -hold -to [get_ports {spi_miso host_irq pps_out tp_out}]
 # groups would otherwise be held to the 5 ns between two group edges.  They
 # are bounded to one tester cycle instead and keep their hold checks.
 
-# Every scan flop takes SCD in shift, so its functional data pin is unused
-set scan_flops [get_cells -filter "ref_name =~ sg13g2_sdfrbpq_*" *]
-set_max_delay 20.0 -ignore_clock_latency -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+# Every scan flop takes SCD in shift, so its functional data pin is unused.
+# Paths into it from its own group keep their timing against the group clock.
+set scan_clocks {scan_clk0 scan_clk1 scan_clk2 scan_clk3}
+foreach clock $scan_clocks {
+    set group_flops [all_registers -clock [get_clocks $clock] -cells]
+    set group_flops [get_cells $group_flops -filter "ref_name =~ sg13g2_sdfrbpq_*"]
+    set other_clocks [get_clocks [lsearch -all -inline -not -exact $scan_clocks $clock]]
+    set_max_delay 20.0 -ignore_clock_latency -from $other_clocks -to [get_pins -of_objects $group_flops -filter "lib_pin_name == D"]
+}
 
 # Every clock gate is held open by its test enable, so its enable is unused
 set clock_gates [get_cells -filter "ref_name =~ sg13g2_slgcp_*" *]
