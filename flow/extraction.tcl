@@ -45,7 +45,21 @@ proc read_extraction {spef corners} {
     }
     puts "read_extraction: $dropped pad nets left at their pin loads"
 
+    # The sign-off reads the one set of rules at the slow corner with 12% more
+    # capacitance and at the fast corner with 12% less, through the SPEF's
+    # unit.  At R010 a lane path that this repair left at +0.51 ns on the
+    # nominal wires read +0.009 ns at sign-off.
+    set channel [open $spef]
+    set text [read $channel]
+    close $channel
+    if {[regexp -all -line {^\*C_UNIT 1 PF$} $text] != 1} {
+        error "read_extraction: $spef has no single capacitance unit of 1 PF"
+    }
     foreach corner $corners {
-        read_spef -corner $corner $spef
+        set scale [dict get {slow 1.12 fast 0.88} $corner]
+        set channel [open $spef.$corner w]
+        puts -nonewline $channel [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+        close $channel
+        read_spef -corner $corner $spef.$corner
     }
 }

@@ -9,9 +9,10 @@
 # 30 ps at sign-off where the estimates had kept 0.1 ns.  One round on the
 # extracted wires mends all three before the rows are filled.  The slew
 # margin of 15% covers the gap between this timer and sign-off's (at 5% two
-# pins still read 13 ps over the 2.507 ns limit at sign-off), and the
-# setup margin of 0.5 ns covers its wires, which read about 10% lighter than
-# sign-off's (a lane path at +0.23 ns here was -0.237 ns at sign-off).
+# pins still read 13 ps over the 2.507 ns limit at sign-off).  The wires are
+# read at the sign-off's corner scaling, and the setup margin of 0.5 ns is
+# kept from the runs that read them nominal (a lane path at +0.23 ns here
+# was -0.237 ns at sign-off).
 
 # Extraction reaches the timer only through a SPEF file, read for each corner
 source [file join [file dirname [info script]] extraction.tcl]
