@@ -32,6 +32,43 @@ global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.5 -skip_pin_swap
 repair_timing -hold -hold_margin 0.05
+
+# The router counts none of a macro pin's own metal, while the sign-off adds
+# the SRAM's internal Metal2 to the pin's ratio.  A net into a macro can pass
+# here and fail there: lane 7's A_BIST_ADDR[2] read 228.8 against 200 at
+# R010, with 74.1 here.  Each such pin gets a diode just outside the macro's
+# pin-edge halo, where detailed placement legalizes it.
+source [file join [file dirname [info script]] targets.tcl]
+set antenna_pins {
+    u_core.gen_lane\[7\].u_lane.u_state_ram.u_sram A_BIST_ADDR[2]
+}
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_count 0
+foreach {macro pin} $antenna_pins {
+    set inst [$block findInst $macro]
+    if {$inst eq "NULL"} {
+        utl::error FLW 270 "no macro $macro"
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::error FLW 271 "no net on $macro/$pin"
+    }
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set box [$inst getBBox]
+    set reach [expr {round(($::volans_pin_halo_um + 2.0) * $dbu)}]
+    set y [expr {[$inst getOrient] eq "MX" ? [$box yMax] + $reach : [$box yMin] - $reach}]
+    incr diode_count
+    set diode [odb::dbInst_create $block $diode_master antenna_macro_$diode_count]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [$iterm getNet]
+    puts "antenna diode [$diode getName] on [[$iterm getNet] getName] at $macro/$pin"
+}
+global_connect
+
 detailed_placement
 check_placement
 global_route -end_incremental
