@@ -10,7 +10,9 @@ Volans-TTE Design Review
 
 The plan was reviewed before design work by reviewers who had no part in
 it and worked from the requirements and the plan alone. A second reading
-of the plan and the requirements added cases R12 to R17. Each row gives the
+of the plan and the requirements added cases R12 to R17, and a review of
+the signed-off constraints, floorplan and run records added R18 to R21.
+Each row gives the
 failing case, its severity, the fix now in the specification, and the
 bench run (``test=NAME``) or layout run that covers it. Bench runs are
 listed in the testbench's plusargs in ``design.json``, and layout runs in
@@ -44,8 +46,9 @@ The table lists every finding and where it stands.
      - Serious
      - One pulse-free 20 ns cycle around each ``scan_en`` change, and
        ``scan_en`` timed as an input in ``capture``.
-     - Sign-off ``slack`` in ``capture``; ``scan_capture_sim`` (not built
-       yet)
+     - Sign-off ``slack`` in ``capture`` (``scan_en`` against the four scan
+       clocks); ``scan_shift_sim`` and ``scan_capture_sim`` on the final
+       netlist, which hold ``scan_en`` through the dead cycles
    * - R3
      - A sample-path reset sends the writer back to the buffer under read,
        mixing two 250 us intervals in passes 4 to 6.
@@ -79,7 +82,8 @@ The table lists every finding and where it stands.
      - BIST only with both soft resets held and the filter idle, idle
        cycles around ``A_BIST_EN``, defined value and status for host
        accesses.
-     - ``test=bist``; ``mbist_sim`` (not built yet)
+     - ``test=bist``; ``mbist_sim`` on the synthesized netlist (every macro
+       passes, and a stuck bit in a 256x32 model fails)
    * - R8
      - An epoch in the first samples of pass 0 is tagged before the block's
        duration is known.
@@ -127,7 +131,9 @@ The table lists every finding and where it stands.
      - Serious
      - Patterns pulse one group's scan clock in each capture cycle; the
        aligned timing check stays.
-     - ``scan_capture_sim`` (not built yet)
+     - ``scan_capture_sim`` (one group pulsed per capture cycle, compared
+       with the netlist before stitching); sign-off ``slack`` in
+       ``capture``
    * - R15
      - The filter corrects only modulo a code period, so 1PPS can stay
        hundreds of milliseconds off, and a plain host write would corrupt a
@@ -151,3 +157,46 @@ The table lists every finding and where it stands.
      - The shortest code period is ``8 x LANES`` samples, and an epoch that
        finds its slot full sets the overrun flag.
      - ``test=overrun`` (no overrun at 64 samples, overrun flagged at 32)
+   * - R18
+     - The shift constraints bounded every path between two scan clocks by
+       20 ns and removed its hold check, though the time scale, the filter's
+       measurement queue and the tag corrector shift in a neighbouring
+       group's chains. The chain crossings, hold-critical at the fast
+       corner, were never timed for hold.
+     - Serious
+     - Shift times every path between groups at the staggered edges, setup
+       and hold, through the lockup latches. Only the pins that ``scan_en``
+       deselects (scan flops' D, clock-gate enables, macro inputs) are
+       bounded to one tester cycle, named by pin, with their hold kept.
+     - Sign-off ``slack`` and ``constrained`` in ``shift``;
+       ``make shift-crossings`` (run R010); ``scan-lockup-case`` fails the
+       shift flush with one latch left out
+   * - R19
+     - The outline frozen at R007 gave 54.5% utilization, so the die was
+       about 2% larger than the 56% target allows.
+     - Minor
+     - The outline takes the repair growth measured at R007, for a core of
+       1,800 x 2,101.68 um (556 rows) and a die of 2,541 x 2,843 um, under
+       the die area goal. The lane bands keep their heights and the central
+       band gives up the height.
+     - Sign-off ``goals`` (``die_area_um2``); ``utilization`` check
+       (run R010)
+   * - R20
+     - Every routed run ended global routing with 325 tracks of overflow,
+       which only detailed routing cleared. Most of it lay outside the core
+       at the west end of the north inner lane macros, where wires between
+       a lane's macro and its logic on the far side of the macro row passed
+       through the core ring's via stacks.
+     - Minor
+     - The west macros of both inner rows stand 60.48 um in from the core
+       edge, leaving a routing channel kept free of cells.
+     - Global route of run R010 (before and after in its record)
+   * - R21
+     - The 0.6 ns skew holds across shift groups, but in capture the core
+       sinks take the four scan clocks from four pads. The own check
+       measured only ``clk_core`` and missed a 0.751 ns spread at R009.
+     - Serious
+     - ``clock_skew`` also measures the core sinks in capture with the scan
+       clocks aligned, and delay cells behind the early scan clocks' pads
+       align the four groups after the clock tree is built.
+     - ``clock_skew`` in ``func`` and ``capture`` (run R010)

@@ -526,18 +526,26 @@ which the RTL does not bear out (run R001). The outline is frozen at RTL
 freeze.
 
 The RTL is frozen at commit b381c5b. Run R007 built the chip from it with a
-core of 1,800 x 2,162.16 um and a die of 2,541 x 2,903 um, at 54.5%
-utilization (1.289 mm\ :sup:`2` of cells after repair and 0.833 mm\ :sup:`2`
-of macros over 3.892 mm\ :sup:`2` of core).
+core of 1,800 x 2,162.16 um, at 54.5% utilization (1.289 mm\ :sup:`2` of
+cells after repair and 0.833 mm\ :sup:`2` of macros). Repair and the clock
+trees added 10.4% to the synthesized and swapped cells there, and the
+outline now takes 10%. The core is 1,800 x 2,101.68 um (556 rows) and the
+die 2,541 x 2,843 um, within the die area goal of 7,235,000 um\ :sup:`2`.
 
-The eight state macros stand in four rows of two, flush with the west and
-east core edges, which leaves a central channel of about 230 um
-(1,800 - 2 x 784.48). Two rows sit at the north edge (R0, pins facing south)
-and two at the south edge (MX, pins facing north). Every macro has a halo of
-40 um on its pin edge and 10 um on its other edges. Each lane's logic lies
-in the band in front of its macro's pin edge. The outer bands are 160 um
-high, the inner bands 130 um, and the central band takes the rest of the
-height, about 1,320 um (2,160 - 4 x 64.36 - 2 x 160 - 2 x 130). The central band holds sample
+The eight state macros stand in four rows of two against the west and east
+core edges, which leaves a central channel of 231.04 um between the outer
+rows (1,800 - 2 x 784.48). Two rows sit at the north edge (R0, pins facing
+south) and two at the south edge (MX, pins facing north). Every macro has a
+halo of 40 um on its pin edge and 10 um on its other edges. The west macros
+of the two inner rows stand 60.48 um in from the west core edge, and a
+blockage keeps that end channel free of cells, so that wires between a
+band and the central band can pass the row's west end inside the core.
+The central channel between the inner rows is therefore 170.56 um wide.
+
+Each lane's logic lies near its macro's pin edge. The outer bands are
+240.4 um high and the inner bands 195.3 um, the heights at which the lanes
+filled them at R007, and the central band takes the rest, about 973 um
+(2,101.68 - 4 x 64.36 - 2 x 240.4 - 2 x 195.3). The central band holds sample
 buffers A and B at the west, near the sample pads, the dump ring and the
 delay table at the east, and the shared units between them. The sample
 broadcast, the records and the host's lane accesses reach the north and
@@ -571,8 +579,14 @@ a synchronizer. The chain map, written by the stitching script, gives each
 chain's cells in order, its group and its scan-in and scan-out pads.
 
 In shift, group ``g`` shifts at ``g x 5`` ns of each 20 ns cycle, so a
-quarter of the flops switch on any edge. In capture, the timing check
-pulses all four groups together. Test patterns pulse only one group's scan
+quarter of the flops switch on any edge. The shift timing uses these edges
+for every path between groups, setup and hold, so each chain's crossing
+into a neighbouring group is timed through its lockup latch. Only the pins
+that ``scan_en`` deselects (the scan flops' data pins, the clock gates'
+enables and the macros' inputs) are bounded to one tester cycle there. In
+capture, the timing check pulses all four groups together, and the skew
+target holds over the core-domain sinks with the four scan clocks aligned,
+as it does for ``clk_core`` in functional mode. Test patterns pulse only one group's scan
 clock in each capture cycle, so that a skew between the four tester
 channels cannot turn a cross-group hold path into a failure on a good
 chip.
