@@ -233,8 +233,9 @@ TopMetal2 mesh, with Metal5 straps across the macros' supply pins.
 The current below is the power divided by 1.2 V, and the current per pad
 divides it evenly over the six ``VDD`` pads. The same current returns
 through the six ``VSS`` pads. The specification's estimate is 50 mW in the
-full-tracking workload, and the sign-off measured 48.29 mW for that workload
-(R007). Shift draws about three times the functional current, so the tester
+full-tracking workload, and the sign-off measured 48.26 mW for that workload
+(R010). The views' functional IR analysis takes 1.25 times the 48.29 mW of
+R007. Shift draws about three times the functional current, so the tester
 supply must carry it.
 
 .. table:: Core supply current at 1.2 V
@@ -242,7 +243,7 @@ supply must carry it.
    ===========================================  ==========  ============  =======  ================================
    Case                                         Power (mW)  Current (mA)  Per pad  Source of the power
    ===========================================  ==========  ============  =======  ================================
-   Workload                                     48.29       40.2          6.7 mA   Sign-off power, R007
+   Workload                                     48.26       40.2          6.7 mA   Sign-off power, R010
    Specification's estimate, 1.25 x 50 mW       62.5        52.1          8.7 mA   Design Specification, section 12
    Functional IR analysis, 1.25 x the workload  60.36       50.3          8.4 mA   ``ir_func.rpt``, R010
    Shift, four groups at 50 MHz                 172.04      143.3         23.9 mA  ``ir_shift.rpt``, R010
@@ -507,11 +508,11 @@ after its first bit is applied. Because ``scan_in`` changes after its
 group's edge, the bit applied in one cycle is taken at the next edge, and
 the project's capture simulation gives each load 1,424 cycles (28.48 us).
 
-The shift and capture simulations of this protocol on the chip netlist last
-passed at R007. Eight chains were flushed with a 256-bit pattern each in
-1,680 cycles, and eight capture patterns unloaded 20,642 captured bits with
-no mismatch against the netlist before stitching. No run of them on the
-R010 netlist is recorded.
+The shift and capture simulations of this protocol passed on the final
+netlist of R010 and of the release build R011. Eight chains were flushed
+with a 256-bit pattern each in 1,680 cycles, and eight capture patterns
+unloaded 20,642 captured bits with no mismatch against the netlist before
+stitching.
 
 7.5 Memory BIST
 ---------------
@@ -546,12 +547,11 @@ polling, the tester can set bit 3 of ``IRQ_ENABLE`` (0x0006) and wait for
 ``host_irq``. Every macro holds zeros after the test.
 
 The Interface Specification gives about 5,200 core cycles for the test,
-44.3 us at 117.5 MHz. In the BIST simulation of the chip netlist at R007,
+44.3 us at 117.5 MHz. In the BIST simulation of the final netlist of R010,
 with SPI at 10 MHz, the start frame ended at core cycle 2,431. The sixth
 poll, which ended 5,200 cycles later, still read busy, and the seventh,
 which ended 6,067 cycles (51.6 us) after the start, read 0x00000002 with
-``ERROR`` at 0. No run of the BIST simulation on the R010 netlist is
-recorded.
+``ERROR`` at 0.
 
 8 Open items
 ============

@@ -118,6 +118,26 @@ of all modes and corners.
      - 0 (router); 0 (decks)
      - 1.008
      - `008-fill-and-decks <008-fill-and-decks.rst>`_
+   * - R010
+     - b381c5b (flow of d98d263)
+     - routed, sealed and filled GDS, whole sign-off with ``--record``, SIGNOFF FAIL (antenna)
+     - +0.434
+     - 0.000
+     - +0.086
+     - 144 tracks
+     - 0 (router); 0 (decks)
+     - 1.008
+     - `010-closure <010-closure.rst>`_
+   * - R011
+     - b381c5b (release commit 87ed191)
+     - clean build, whole sign-off with ``--release``, SIGNOFF PASS
+     - +0.434
+     - 0.000
+     - +0.086
+     - 144 tracks
+     - 0 (router); 0 (decks)
+     - 1.008
+     - `011-release <011-release.rst>`_
 
 Cell area is the synthesized standard-cell area, without macros (0.833 mm2)
 and pads (1.037 mm2), and before the scan swap, which adds 0.156 mm2.

@@ -10,51 +10,113 @@ scan in eight chains with staggered shift, and memory BIST.
 ![Routed layout](doc/figures/routed.png)
 
 The design is described in [doc/specification.rst](doc/specification.rst),
-its ports and registers in [doc/interface.rst](doc/interface.rst), the review
-findings in [doc/design_review.rst](doc/design_review.rst), and the runs in
+its ports and registers in [doc/interface.rst](doc/interface.rst), the
+hand-off views, pads, supplies and test protocol in
+[doc/integration.rst](doc/integration.rst), the review findings in
+[doc/design_review.rst](doc/design_review.rst), and the runs in
 [runs/](runs/runs.rst).
 
 ## Status
 
-The chip is signed off: the whole sign-off ended in SIGNOFF PASS in all
-three modes on the routed, sealed and filled chip (run R009, RTL of commit
-b381c5b, layout of commit 9e5417f with the fill of commit 1906190), with
-`signoff/pending` empty. The figures below come from R007 and R008, on the
-same build.
+The chip is released as 1.0. The whole sign-off ended in SIGNOFF PASS with
+`--release` in all three modes, on a clean build of the release commit
+87ed191 (run R011, `make signoff SIGNOFF_FLAGS=--release`), with
+`signoff/pending` empty, and every own check and scan check passed in the
+same target. The figures were recorded with `--record` in run R010
+(`runs/signoff.csv`, commit 87ed191), on a build of the same flow without
+the one antenna diode that R011 adds, and R011's figures lie within the
+record's 2%. The RTL is frozen at commit b381c5b.
 
-RTL freeze is declared at commit b381c5b. The core is 1,800 x 2,162.16 um
-and the die 2,541 x 2,903 um, with 54.5% utilization (R007, own check).
+Closed since R009:
+
+- Shift times every path between scan groups at the staggered edges, setup
+  and hold, through the lockup latches. Only the pins that `scan_en`
+  deselects keep a bound of one tester cycle, named by pin
+  (runs/010-closure.rst, section 1).
+- The core is 1,800 x 2,101.68 um (556 rows) and the die 2,541 x 2,843 um,
+  7,224,063 um2 against the goal of 7,235,000 um2, at 55.9% utilization.
+- Routing channels at the inner macro rows' west ends took the global
+  route's overflow off the core ring's via stacks.
+- `clock_skew` measures the core sinks in capture too, and delay cells
+  behind the early scan clocks align the four groups.
+- The hand-off views, the integration notes and release 1.0.
+
+Open:
+
+- **Global route overflow.** The global route still ends with 144 tracks of
+  overflow (R011), in the central channel at the corners of the macros' pin
+  edges, and the tightest area is at 97% of what detailed routing can fill.
+  Detailed routing ends with no violation. Each floorplan tried was judged
+  at global route (runs/010-closure.rst, section 3), and none ended at zero.
+- The sample FIFO reports no overflow of its own, and the specification
+  gives no exact first sample after a sample-path release, so the bench
+  checks a lower bound (Interface Specification, section 1.3).
+- The epoch-to-tag delay itself lies inside the chip. The bench checks
+  that every tag holds its epoch's own sample, and the six-cycle bound is
+  held by the RTL's assertions in the lane and the measurement unit.
+- The sign-off's `clock_skew_ns` (0.709 ns at R010) is taken per clock over
+  every sink, lockup latches' enables included, from the mean of early and
+  late arrival. The specification's skew is measured over the core-domain
+  flops and macros by the own check.
+
+## Targets
+
+Each target of the Design Specification, section 11, and each locked limit
+is listed with its figure. Sign-off figures come from run R011 on the release commit, and the own checks ran in the same `make signoff`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, routed, every mode and corner, 5% OCV | 0 ns | +0.271 ns | R008, sign-off slack |
-| Hold, every mode and corner | 0 ns | +0.078 ns | R008, sign-off slack |
-| Slew, capacitance, fanout | kit and SDC limits | passed | R007, sign-off electrical |
-| Port budgets against the pad edge | locked budgets | passed | R007, sign-off sdc |
-| Clock-domain crossings | listed schemes | passed, 471 crossings | R007, sign-off crossings |
-| Placed WNS before the tree | at least -0.43 ns | +1.071 ns | R004 |
-| Six passes of every lane in one block | at most 29,375 cycles | 24,778 | R007, bench workload |
-| Channels tracked | at least 48 | 48 | R007, bench workload |
-| Mutants caught, all / control | 85% / 70% | 100% / 100% | R008, sign-off mutants |
-| Coverage, lines / branches | 90% / 90% | 97.4% / 95.2% | R008, sign-off coverage |
-| Utilization | 56% | 54.5% | R007, own check |
-| Clock skew, core sinks, routed | 0.6 ns | 0.353 ns | R007, own check |
-| Insertion delay from clk_core, routed | 3.5 ns | 2.436 ns | R007, own check |
-| Hold buffers | 10% of cell area | 0.83% | R007, own check |
-| Shift IR drop, four groups at 50 MHz | 2% | 1.25% | R007, own check |
-| Chain lengths | within 10% | 6.6% | R007, own check |
-| Scan flush and capture, BIST, reset X | pass | passed on the final netlist | R007, own checks |
-| Power, workload | none | 48.29 mW | R007, sign-off power |
-| IR drop | 1.6% | 0.42% | R007, sign-off ir |
-| Cells (synthesis) | 60,000 planned in the limits | 61,177 | R007, sign-off size |
-| DRC, kit deck with extra rules | no marker | none counted (1,018 Pad.fR of the kit's bond pad, noted) | R008, sign-off drc |
-| LVS | clean | passed | R008, sign-off lvs |
+| Setup, routed, every mode and corner, 5% OCV | 0 ns | +0.434 ns (func, slow) | R011, sign-off slack |
+| Hold, every mode and corner | 0 ns | +0.086 ns (func, fast) | R011, sign-off slack |
+| 117.5 MHz (8.51 ns) at the slow corner | 8.51 ns | met | R011, sign-off slack |
+| Slew, capacitance, fanout | kit and SDC limits | passed | R011, sign-off electrical |
+| Port budgets against the pad edge | locked budgets | passed | R011, sign-off sdc |
+| Shift crossings between groups, setup / hold | 0 ns | +12.47 ns / +5.15 ns | R010, `make shift-crossings` |
+| Clock-domain crossings | listed schemes | passed, 471 crossings | R011, sign-off crossings |
+| Utilization | 56% | 55.9% | R011, own check |
+| Die area | at most 7,235,000 um2 | 7,224,063 um2 | R011, sign-off goals |
+| Clock skew, core sinks, func / capture | 0.6 ns | 0.361 ns / 0.288 ns | R011, own check |
+| Insertion delay from clk_core | 3.5 ns | 2.502 ns | R011, own check |
+| Hold buffers | 10% of cell area | 0.88% | R011, own check |
+| Chain lengths | within 10% | 6.6% | R011, own check |
+| Functional IR drop at the workload's power | 1.6% | 0.42% | R011, sign-off ir |
+| Shift IR drop, four groups at 50 MHz | 2% | 1.23% | R011, own check |
+| Code epoch to tag, constant and at most six cycles | 6 cycles | every tag at its epoch's own sample, 334 records over 8 lanes; the delay is held by RTL assertions | bench, tracking runs |
+| 1PPS after the seconds rollover | 3 cycles | 2 cycles at three rollovers | bench, `test=timescale` |
+| Six passes of every lane in one block | at most 29,375 cycles | 24,778 | R011, bench workload |
+| Channels tracked | at least 48 | 48 | R011, bench workload |
+| Shift, capture and BIST on the final netlist | pass | 8 of 8 chains flushed in 1,680 cycles; 20,642 captured bits with no mismatch; BIST status 0x00000002 on the final netlist | R011, own checks |
+| No control output unknown after reset | pass | 0 of 5 outputs and 1,096 registers | R011, own check |
+| Mutants caught, all / control | 85% / 70% | 100% / 100% | R011, sign-off mutants |
+| Coverage, lines / branches | 90% / 90% | 97.4% / 95.2% | R011, sign-off coverage |
+| Power, workload | none | 48.26 mW | R011, sign-off power |
+| Cells (synthesis) | 60,000 planned in the limits | 61,177 | R011, sign-off size |
+| DRC, kit deck with extra rules | no marker | none counted | R011, sign-off drc |
+| LVS | clean | passed | R011, sign-off lvs |
+| Antennas | ratio 200 | passed | R011, sign-off antenna |
+| Hand-off views equal the committed ones | LEF equal, Liberty within 1% | passed | R011, sign-off rebuilt |
 
-Open: nothing in the sign-off. The global route ends with 325 tracks of
-overflow that detailed routing clears. The bench checks only a lower bound
-on the first sample after a sample-path release, since the specification
-gives no exact figure, and the sample FIFO reports no overflow of its own
-(Interface Specification, section 1.3).
+## Release 1.0
+
+Release 1.0 is commit 87ed191, tagged `v1.0`. The release build is a clean
+clone with `build/` linked to an empty folder. It built every stage from
+synthesis at commit d98d263 (8 threads), took commit 390a7f5, which
+redid the stages from detailed routing on for the antenna diode, and then
+the release commit, whose later commits change only documents and the
+record, so that `make signoff SIGNOFF_FLAGS=--release` there redid no stage
+(each stage's stamp holds the content of its inputs). That target wrote
+the hand-off views, ran the whole sign-off with the release bars (run R011,
+SIGNOFF PASS), and ran the own checks, the memory BIST simulation of the
+final netlist and the scan checks, which all passed. The release record is
+[runs/011-release.rst](runs/011-release.rst).
+
+`make views` writes the hand-off views into `build/volans/views/`: the GDS
+with seal ring and fill, the netlist with and without its physical-only
+cells, SPEF at the nominal, maximum and minimum extraction, the constraints
+of each mode, the LEF abstract of the die, Liberty models at the slow,
+typical and fast corners, the pad and chain maps, timing reports of `func`
+and `shift`, and IR reports. The LEF and the three Liberty models are
+committed in `views/`. The integration notes list each view.
 
 ## Build and test
 
@@ -63,14 +125,20 @@ and the tools named in [tools/README.rst](tools/README.rst), with the IHP
 SG13G2 kit in `$PDK_ROOT` and the flow scripts in `$FLOW_HOME`.
 
 The test command is `make ci`. It runs `signoff run signoff/volans.toml
---only lock,design,bench,coverage,mutants`, the flow through global placement, the
-equivalence proof of the placed netlist against the RTL, `signoff run --early`
-on the placed DEF, and the floorplan check. CI runs `.ci/run`, which calls it.
+--only lock,design,bench,coverage,mutants`, the flow through global
+placement, the equivalence proof of the placed netlist against the RTL,
+`signoff run --early` on the placed DEF, and the floorplan check. CI runs
+`.ci/run`, which calls it.
 
-`make final` builds the routed, sealed and filled GDS, `make checks` runs
-the project's own checks, and `make signoff` rebuilds every stage and runs
-the whole sign-off, the own checks and the scan checks. `build/` holds everything built and is never
-committed.
+`make final` builds the routed, sealed and filled GDS, `make views` the
+hand-off views of the final layout, `make checks` runs the project's own
+checks, and `make signoff` rebuilds every stage, writes the views and runs
+the whole sign-off, the own checks, the memory BIST simulation of the final
+netlist and the scan checks (`SIGNOFF_FLAGS=--record` or `--release` pass on
+to the sign-off). `make shift-crossings` lists the shift paths between scan
+groups from a whole run's extraction. `build/` holds everything built and is
+never committed; `views/` holds the committed LEF abstract and Liberty
+models, which `make views` writes.
 
 Each stage is redone when the content of its inputs or the text of its
 command changes. The thread count (`THREADS`, 8 by default) is part of that
