@@ -556,4 +556,15 @@ which ended 6,067 cycles (51.6 us) after the start, read 0x00000002 with
 8 Open items
 ============
 
-The release record in runs/ lists what is open.
+Release 1.0 passed the whole sign-off with the release bars (run R011) and
+leaves these items open, none of which the sign-off counts.
+
+- The global route of the layout ends with 144 tracks of overflow in the
+  central channel, which detailed routing clears with no violation.
+- The sample FIFO reports no overflow of its own (Interface Specification,
+  section 1.3).
+- The epoch-to-tag delay is not visible at the pins. Assertions in the RTL
+  hold it to six cycles, and the bench checks that every tag holds its
+  epoch's own sample.
+- The views give no timing report of ``capture`` or of the typical corner,
+  and no estimate of the I/O supply current.
