@@ -132,11 +132,14 @@ The summary lines of the timing and IR reports of R011:
 5 Not run, and open
 ===================
 
-- No ``--record`` run was made on the release build itself. The release
-  run compared its figures with ``runs/signoff.csv``, which run R010 wrote
-  with ``--record`` on a build of the same flow without the antenna diode,
-  and found them within 2%. The sign-off does not allow ``--record``
-  together with ``--release``.
+- The release run compared its figures with ``runs/signoff.csv``, which
+  run R010 wrote with ``--record`` on a build of the same flow without the
+  antenna diode, and found them within 2%. The sign-off does not allow
+  ``--record`` together with ``--release``, so a second whole run on the
+  release build, R012 (``signoff run signoff/volans.toml --record``,
+  ``build/signoff-record``), recorded the figures and ended in
+  ``SIGNOFF PASS volans: 30 passed; not applicable: frozen, levels, faults,
+  record``. Its ``runs/signoff.csv`` is committed after the release.
 - The global route ends with 144 tracks of overflow in the central channel
   (R010, section 3), which detailed routing clears with no violation.
 - The epoch-to-tag delay is not seen at the pins. The bench checks that

@@ -138,6 +138,16 @@ of all modes and corners.
      - 0 (router); 0 (decks)
      - 1.008
      - `011-release <011-release.rst>`_
+   * - R012
+     - b381c5b (release commit 87ed191)
+     - R011's build, whole sign-off with ``--record``, SIGNOFF PASS
+     - +0.434
+     - 0.000
+     - +0.086
+     - 144 tracks
+     - 0 (router); 0 (decks)
+     - 1.008
+     - `011-release <011-release.rst>`_
 
 Cell area is the synthesized standard-cell area, without macros (0.833 mm2)
 and pads (1.037 mm2), and before the scan swap, which adds 0.156 mm2.

@@ -13,4 +13,4 @@ volans,power_mw,48.2568
 volans,setup_slack_ns,0.434432
 volans,synth_cells,61177
 volans,timed_endpoints,86038
-volans,wire_length_um,6.16504e+06
+volans,wire_length_um,6.16506e+06

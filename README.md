@@ -22,10 +22,12 @@ The chip is released as 1.0. The whole sign-off ended in SIGNOFF PASS with
 `--release` in all three modes, on a clean build of the release commit
 87ed191 (run R011, `make signoff SIGNOFF_FLAGS=--release`), with
 `signoff/pending` empty, and every own check and scan check passed in the
-same target. The figures were recorded with `--record` in run R010
-(`runs/signoff.csv`, commit 87ed191), on a build of the same flow without
-the one antenna diode that R011 adds, and R011's figures lie within the
-record's 2%. The RTL is frozen at commit b381c5b.
+same target. R011 compared its figures with those that run R010 had
+recorded (commit 87ed191), on a build of the same flow without the one
+antenna diode, and found all within 2%. A whole run with `--record` on the
+release build itself then ended in SIGNOFF PASS too (run R012, 30 checks
+passed), and `runs/signoff.csv` holds its figures. The RTL is frozen at
+commit b381c5b.
 
 Closed since R009:
 
