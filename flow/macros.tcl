@@ -32,9 +32,71 @@ proc size_of {inst} {
     list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
 }
 
-# Pins lie on the bottom edge of each macro: R0 faces them south, MX north.
-# Halos are hard blockages, 40 um on the pin edge and 10 um elsewhere.
-proc place_with_halo {inst x y orient} {
+# Global routing counts capacity per gcell.  A macro edge deep inside a gcell
+# leaves that gcell little room, so each pin edge stands just past a gcell
+# line, into the gcell that holds the pins, and the end that faces a channel
+# just past a line into the macro's own gcell.  Moves are whole sites, so that
+# the pins keep their place on the tracks, and toward the core's middle where
+# the macro is flush with a core edge.
+proc snap_to_gcells {inst x y orient channel_side} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set core [$block getCoreArea]
+    set core_left   [expr {[$core xMin] / double($dbu)}]
+    set core_bottom [expr {[$core yMin] / double($dbu)}]
+    set core_right  [expr {[$core xMax] / double($dbu)}]
+    set core_top    [expr {[$core yMax] / double($dbu)}]
+    lassign [size_of $inst] width height
+    set gcell $::volans_gcell_um
+    set past  $::volans_gcell_past_um
+    set site  $::volans_site_um
+    set eps 1e-6
+
+    # pin edge: the first line beyond which the pins lie at most 'past' deep
+    if {$orient eq "R0"} {
+        set edge $y
+        set line [expr {ceil(($edge + $past - $eps) / $gcell) * $gcell}]
+        set best {}
+        foreach cand [list $line [expr {$line - $gcell}] [expr {$line + $gcell}]] {
+            set new_y [expr {$cand - $past}]
+            if {$new_y < $core_bottom - $eps || $new_y + $height > $core_top + $eps} continue
+            if {$best eq {} || abs($new_y - $y) < abs($best - $y)} { set best $new_y }
+        }
+    } else {
+        set edge [expr {$y + $height}]
+        set line [expr {floor(($edge - $past + $eps) / $gcell) * $gcell}]
+        set best {}
+        foreach cand [list $line [expr {$line - $gcell}] [expr {$line + $gcell}]] {
+            set new_y [expr {$cand + $past - $height}]
+            if {$new_y < $core_bottom - $eps || $new_y + $height > $core_top + $eps} continue
+            if {$best eq {} || abs($new_y - $y) < abs($best - $y)} { set best $new_y }
+        }
+    }
+    if {$best eq {}} {
+        utl::error FLW 6 "no gcell line fits the pin edge of [$inst getName]"
+    }
+    set y $best
+
+    # channel end: whole sites, the end at most 'past' beyond a line
+    set best {}
+    for {set n -15} {$n <= 15} {incr n} {
+        set new_x [expr {$x + $n * $site}]
+        if {$new_x < $core_left - $eps || $new_x + $width > $core_right + $eps} continue
+        set end [expr {$channel_side eq "east" ? $new_x + $width : $new_x}]
+        set depth [expr {$channel_side eq "east" ? $end - floor($end / $gcell) * $gcell : ceil($end / $gcell) * $gcell - $end}]
+        if {$depth > $past + $eps} continue
+        if {$best eq {} || abs($new_x - $x) < abs($best - $x)} { set best $new_x }
+    }
+    if {$best eq {}} {
+        utl::error FLW 7 "no gcell line fits the channel end of [$inst getName]"
+    }
+    list $best $y
+}
+
+# Pins lie on the bottom edge of each macro: R0 faces them south, MX north
+# and R90 east.  Halos are hard blockages, 40 um on the pin edge and 10 um
+# elsewhere, or the given width elsewhere.
+proc place_with_halo {inst x y orient {other ""}} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
     set grid [expr {[[[ord::get_db] getTech] getManufacturingGrid] / double($dbu)}]
@@ -45,8 +107,12 @@ proc place_with_halo {inst x y orient} {
 
     lassign [size_of $inst] width height
     set pin   $::volans_pin_halo_um
-    set other $::volans_other_halo_um
-    if {$orient eq "R0"} {
+    if {$other eq ""} {
+        set other $::volans_other_halo_um
+    }
+    if {$orient eq "R90"} {
+        set box [list [expr {$x - $other}] [expr {$y - $other}] [expr {$x + $height + $pin}] [expr {$y + $width + $other}]]
+    } elseif {$orient eq "R0"} {
         set box [list [expr {$x - $other}] [expr {$y - $pin}] [expr {$x + $width + $other}] [expr {$y + $height + $other}]]
     } else {
         set box [list [expr {$x - $other}] [expr {$y - $other}] [expr {$x + $width + $other}] [expr {$y + $height + $pin}]]
@@ -64,9 +130,10 @@ proc place_with_halo {inst x y orient} {
 # Lane state macros
 # -----------------------------------------------------------------------------
 
-# Four rows of two, flush with the west and east core edges: lanes 0 to 3 in
-# the northern rows with pins south, lanes 4 to 7 in the southern rows with
-# pins north, even lanes west
+# Four rows of two at the west and east core edges, the northern rows with
+# pins south and the southern rows with pins north.  Each lane's macro takes
+# the slot on whose pin side global placement puts that lane's logic
+# (targets.tcl), so that no lane's memory wires cross a macro row.
 set lane_macros [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [regexp {gen_lane\\?\[(\d+)\\?\].*u_state_ram} [$inst getName] -> lane]} {
@@ -88,19 +155,21 @@ set row_bottoms [list \
 set row_orients {R0 R0 MX MX}
 
 dict for {lane inst} $lane_macros {
-    set row [expr {$lane / 2}]
+    lassign [dict get $::volans_lane_slots $lane] row side
     set inner [expr {$row == 1 || $row == 2}]
-    set x [expr {$lane % 2 == 0 ? $core_left : $core_right - $lane_width}]
-    if {$lane % 2 == 0 && $inner} {
+    set x [expr {$side eq "west" ? $core_left : $core_right - $lane_width}]
+    if {$side eq "west" && $inner} {
         set x [expr {$x + $::volans_end_channel_um}]
     }
-    place_with_halo $inst $x [lindex $row_bottoms $row] [lindex $row_orients $row]
+    set orient [lindex $row_orients $row]
+    lassign [snap_to_gcells $inst $x [lindex $row_bottoms $row] $orient [expr {$side eq "east" ? "west" : "east"}]] x y
+    place_with_halo $inst $x $y $orient
 }
 
 # The end channels carry wires only
 dict for {lane inst} $lane_macros {
-    set row [expr {$lane / 2}]
-    if {$lane % 2 || ($row != 1 && $row != 2)} continue
+    lassign [dict get $::volans_lane_slots $lane] row side
+    if {$side eq "east" || ($row != 1 && $row != 2)} continue
     set box [$inst getBBox]
     set pin   [expr {round($::volans_pin_halo_um * $dbu)}]
     set other [expr {round($::volans_other_halo_um * $dbu)}]
@@ -109,15 +178,35 @@ dict for {lane inst} $lane_macros {
     odb::dbBlockage_create $block [$core xMin] [expr {[$box yMin] - $below}] [expr {[$box xMin] - $other}] [expr {[$box yMax] + $above}]
 }
 
+# The gaps between the west and east macros of the inner rows carry wires only
+foreach row {1 2} {
+    set west {}
+    set east {}
+    dict for {lane inst} $lane_macros {
+        lassign [dict get $::volans_lane_slots $lane] lane_row lane_side
+        if {$lane_row != $row} continue
+        if {$lane_side eq "east"} { set east $inst } else { set west $inst }
+    }
+    set wbox [$west getBBox]
+    set ebox [$east getBBox]
+    set pin   [expr {round($::volans_pin_halo_um * $dbu)}]
+    set other [expr {round($::volans_other_halo_um * $dbu)}]
+    set below [expr {[lindex $row_orients $row] eq "R0" ? $pin : $other}]
+    set above [expr {[lindex $row_orients $row] eq "R0" ? $other : $pin}]
+    odb::dbBlockage_create $block [expr {[$wbox xMax] + $other}] [expr {[$wbox yMin] - $below}] \
+        [expr {[$ebox xMin] - $other}] [expr {[$wbox yMax] + $above}]
+}
+
 # -----------------------------------------------------------------------------
 # Central band
 # -----------------------------------------------------------------------------
 
-# Sample buffers at the west beside the sample pads, dump ring and delay table
-# at the east; the upper macro of each pair faces south and the lower north
+# Sample buffers at the west beside the sample pads, turned a quarter with
+# their pins east, side by side across the channel that holds their pin
+# access, so that they wall off no band from the next; dump ring and delay
+# table at the east, the upper facing south and the lower north
 set band_bottom [expr {[lindex $row_bottoms 2] + $lane_height + $inner_band}]
 set band_top    [expr {[lindex $row_bottoms 1] - $inner_band}]
-
 
 set ram_a [find_macro *u_smpbuf*u_ram_a*]
 set ram_b [find_macro *u_smpbuf*u_ram_b*]
@@ -125,13 +214,16 @@ set ring  [find_macro *u_meas*u_ring_ram*]
 set delay [find_macro *u_filter*u_delay_ram*]
 
 lassign [size_of $ram_a] width height
-place_with_halo $ram_a $core_left [expr {$band_top - $::volans_other_halo_um - $height}] R0
-place_with_halo $ram_b $core_left [expr {$band_bottom + $::volans_other_halo_um}] MX
+set sample_y [expr {$band_bottom + $::volans_other_halo_um}]
+place_with_halo $ram_b $core_left $sample_y R90 $::volans_central_halo_um
+place_with_halo $ram_a [expr {$core_left + $height + $::volans_sample_channel_um}] $sample_y R90 $::volans_central_halo_um
 
 lassign [size_of $ring] width height
-place_with_halo $ring [expr {$core_right - $width}] [expr {$band_top - $::volans_other_halo_um - $height}] R0
+lassign [snap_to_gcells $ring [expr {$core_right - $width}] [expr {$band_top - $::volans_other_halo_um - $height}] R0 west] x y
+place_with_halo $ring $x $y R0 $::volans_central_halo_um
 lassign [size_of $delay] width height
-place_with_halo $delay [expr {$core_right - $width}] [expr {$band_bottom + $::volans_other_halo_um}] MX
+lassign [snap_to_gcells $delay [expr {$core_right - $width}] [expr {$band_bottom + $::volans_other_halo_um}] MX west] x y
+place_with_halo $delay $x $y MX $::volans_central_halo_um
 
 puts [format "Macros: lane bands %.1f and %.1f um, central band %.2f to %.2f um" $outer_band $inner_band $band_bottom $band_top]
 

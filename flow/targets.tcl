@@ -29,9 +29,31 @@ set ::volans_end_channel_um 60.48
 # Ring, bond pads and seal ring between the core and the die edge
 set ::volans_core_margin_um 370.0
 
-# Halos on the pin edge and on the other edges
-set ::volans_pin_halo_um   40.0
-set ::volans_other_halo_um 10.0
+# Halos on the pin edge and on the other edges.  The central macros keep
+# cells 25 um off their other edges, where the wires between the bands turn
+# round their corners.
+set ::volans_pin_halo_um     40.0
+set ::volans_other_halo_um   10.0
+set ::volans_central_halo_um 25.0
+
+# Global routing's gcell (15 Metal2 tracks from the die origin), how far a
+# macro's pin edge or channel end stands past a gcell line, and the site
+set ::volans_gcell_um      7.2
+set ::volans_gcell_past_um 0.8
+set ::volans_site_um       0.48
+
+# Slot of each lane's macro: row (0 north to 3 south) and side.  Global
+# placement puts the logic of lanes 0, 3, 5 and 6 between the inner rows and
+# that of lanes 1, 2, 4 and 7 in the outer bands (run R013); each lane's
+# macro takes the slot whose pin side faces its logic.
+set ::volans_lane_slots {
+    0 {1 east} 1 {0 east} 2 {0 west} 3 {1 west}
+    4 {3 west} 5 {2 east} 6 {2 west} 7 {3 east}
+}
+
+# Channel between the two turned sample buffers: the west one's pin halo
+# and the east one's halo, with room for the wires to its pins
+set ::volans_sample_channel_um 100.0
 
 set ::volans_signal_layers {Metal1 TopMetal2}
 

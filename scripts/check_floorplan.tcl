@@ -68,45 +68,122 @@ if {[llength $macros] != 12} {
     fault "[llength $macros] macros, the plan has 12"
 }
 
-# Macros above the middle of the core face their pins south (R0), those below
-# face them north (MX)
+# The sample buffers stand turned with their pins east (R90); of the other
+# macros those above the middle of the core face their pins south (R0),
+# those below north (MX)
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set gcell [expr {round($::volans_gcell_um * $dbu)}]
+set past  [expr {round($::volans_gcell_past_um * $dbu)}]
 set halo_boxes {}
+set sample_west_xmax {}
+foreach inst $macros {
+    if {[string match *u_smpbuf* [$inst getName]] && [[$inst getBBox] xMin] == [$core xMin]} {
+        set sample_west_xmax [[$inst getBBox] xMax]
+    }
+}
 foreach inst $macros {
     set name [$inst getName]
     set box [$inst getBBox]
+    set sample [string match *u_smpbuf* $name]
+    set central [regexp {u_smpbuf|u_meas|u_filter} $name]
     set upper [expr {([$box yMin] + [$box yMax]) / 2 > $middle}]
     set orient [$inst getOrient]
-    set wanted [expr {$upper ? "R0" : "MX"}]
+    set wanted [expr {$sample ? "R90" : ($upper ? "R0" : "MX")}]
     if {$orient ne $wanted} {
         fault "$name is $orient, the plan has $wanted"
     }
 
-    set pin_low 0
-    set pin_high 0
+    # the edge that most signal pins lie nearest to
+    set count [dict create south 0 north 0 west 0 east 0]
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] ne "SIGNAL"} continue
         lassign [$iterm getAvgXY] found x y
         if {!$found} continue
-        if {$y - [$box yMin] < [$box yMax] - $y} { incr pin_low } else { incr pin_high }
+        set edges [list south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}] \
+            west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}]]
+        dict incr count [lindex [lsort -stride 2 -index 1 -integer $edges] 0]
     }
-    set facing [expr {$pin_low > $pin_high ? "south" : "north"}]
-    set wanted_facing [expr {$upper ? "south" : "north"}]
+    set facing [lindex [lsort -stride 2 -index 1 -integer -decreasing $count] 0]
+    set wanted_facing [expr {$sample ? "east" : ($upper ? "south" : "north")}]
     if {$facing ne $wanted_facing} {
         fault "$name faces its pins $facing, the plan has $wanted_facing"
     }
 
-    set end_channel [expr {round($::volans_end_channel_um * $dbu)}]
-    if {[$box xMin] != [$core xMin] && [$box xMax] != [$core xMax] && [$box xMin] != [$core xMin] + $end_channel} {
-        fault "$name is neither flush with the west or east core edge nor at the end channel"
+    # A macro stands at its slot: within a gcell of the west or east core
+    # edge or of the end channel, or the sample channel beside the west
+    # sample buffer
+    set slots [list [$core xMin] [expr {[$core xMin] + round($::volans_end_channel_um * $dbu)}]]
+    if {$sample && $sample_west_xmax ne ""} {
+        lappend slots [expr {$sample_west_xmax + round($::volans_sample_channel_um * $dbu)}]
+    }
+    set at_slot [expr {[$box xMax] <= [$core xMax] && [$box xMax] > [$core xMax] - $gcell}]
+    foreach slot $slots {
+        if {[$box xMin] >= $slot && [$box xMin] < $slot + $gcell} { set at_slot 1 }
+    }
+    if {!$at_slot} {
+        fault "$name stands at [microns [$box xMin]] um, at no slot of the plan"
+    }
+
+    # A pin edge facing north or south stands just past a gcell line, so
+    # that the gcell which holds the pins is nearly free
+    if {$facing in {south north}} {
+        set edge [expr {$facing eq "south" ? [$box yMin] + $past : [$box yMax] - $past}]
+        if {$edge % $gcell} {
+            fault "$name has its pin edge [microns [expr {$edge % $gcell}]] um off a gcell line"
+        }
     }
 
     set pin   [expr {round($::volans_pin_halo_um * $dbu)}]
-    set other [expr {round($::volans_other_halo_um * $dbu)}]
-    set bottom [expr {$facing eq "south" ? $pin : $other}]
-    set top    [expr {$facing eq "north" ? $pin : $other}]
-    lappend halo_boxes [list $name [expr {[$box xMin] - $other}] [expr {[$box yMin] - $bottom}] \
-        [expr {[$box xMax] + $other}] [expr {[$box yMax] + $top}]]
+    set other [expr {round(($central ? $::volans_central_halo_um : $::volans_other_halo_um) * $dbu)}]
+    set sides [dict create south $other north $other west $other east $other]
+    dict set sides $wanted_facing $pin
+    lappend halo_boxes [list $name [expr {[$box xMin] - [dict get $sides west]}] [expr {[$box yMin] - [dict get $sides south]}] \
+        [expr {[$box xMax] + [dict get $sides east]}] [expr {[$box yMax] + [dict get $sides north]}]]
+}
+
+# Each lane's macro stands in the slot that the plan gives it
+set lane_boxes [dict create]
+foreach inst $macros {
+    if {[regexp {gen_lane\\?\[(\d)\\?\]} [$inst getName] -> lane]} {
+        dict set lane_boxes $lane [$inst getBBox]
+    }
+}
+set rows [lsort -integer -decreasing -unique [lmap box [dict values $lane_boxes] {$box yMin}]]
+if {[llength $rows] != 4} {
+    fault "the lane macros stand in [llength $rows] rows, the plan has 4"
+}
+dict for {lane box} $lane_boxes {
+    lassign [dict get $::volans_lane_slots $lane] row side
+    set found_row [lsearch -exact $rows [$box yMin]]
+    set found_side [expr {[$box xMin] - [$core xMin] < [$core xMax] - [$box xMax] ? "west" : "east"}]
+    if {$found_row != $row || $found_side ne $side} {
+        fault "lane $lane's macro stands in row $found_row $found_side, the plan has row $row $side"
+    }
+}
+
+# The inner rows' gaps and end channels hold no cells
+foreach row {1 2} {
+    set west {}
+    set east {}
+    dict for {lane box} $lane_boxes {
+        if {[lsearch -exact $rows [$box yMin]] != $row} continue
+        if {[$box xMin] - [$core xMin] < [$core xMax] - [$box xMax]} { set west $box } else { set east $box }
+    }
+    if {$west eq "" || $east eq ""} continue
+    foreach {left right} [list [$core xMin] [$west xMin] [$west xMax] [$east xMin]] {
+        set covered 0
+        foreach blockage [$block getBlockages] {
+            set bbox [$blockage getBBox]
+            set halo [expr {round($::volans_other_halo_um * $dbu)}]
+            if {[$bbox xMin] <= $left + $halo && [$bbox xMax] >= $right - $halo &&
+                [$bbox yMin] <= [$west yMin] && [$bbox yMax] >= [$west yMax]} {
+                set covered 1
+            }
+        }
+        if {!$covered} {
+            fault "row $row has no blockage over its channel from [microns $left] to [microns $right] um"
+        }
+    }
 }
 
 # Each halo is a hard placement blockage, clipped to the core
