@@ -56,3 +56,7 @@ export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/post_place.tcl
+# Global placement spreads the cells until 5% of their area lies in
+# overfull bins, not the stock 10%: at global route that took setup from
+# +0.53 to +1.06 ns for the same overflow (run R013)
+export GLOBAL_PLACEMENT_ARGS  = -overflow 0.05

@@ -35,3 +35,9 @@ export FILL_CELLS                   = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 
 export USE_FILL                     = 0
 export PWR_NETS_VOLTAGES            =
 export GND_NETS_VOLTAGES            =
+
+# Global routing weighs every net by congestion alone: weighted by slack, the
+# critical nets kept the direct ways round the macro corners and left those
+# edges over capacity (run R013).  Repair after it still times every path.
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+                                      -critical_nets_percentage 0
