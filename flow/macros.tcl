@@ -38,6 +38,21 @@ proc size_of {inst} {
 # just past a line into the macro's own gcell.  Moves are whole sites, so that
 # the pins keep their place on the tracks, and toward the core's middle where
 # the macro is flush with a core edge.
+# Whether a TopMetal1 strap of the core grid lies in x from lo to hi
+proc strap_in {lo hi} {
+    set core [[ord::get_db_block] getCoreArea]
+    set dbu [[ord::get_db_block] getDefUnits]
+    set first [expr {[$core xMin] / double($dbu) + $::volans_strap_offset_um}]
+    set step  [expr {$::volans_strap_pitch_um / 2.0}]
+    set half  [expr {$::volans_strap_width_um / 2.0}]
+    set k [expr {int(floor(($lo - $first - $half) / $step))}]
+    for {} {$first + $k * $step - $half < $hi} {incr k} {
+        set centre [expr {$first + $k * $step}]
+        if {$centre + $half > $lo && $centre - $half < $hi} { return 1 }
+    }
+    return 0
+}
+
 proc snap_to_gcells {inst x y orient channel_side} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
@@ -77,14 +92,22 @@ proc snap_to_gcells {inst x y orient channel_side} {
     }
     set y $best
 
-    # channel end: whole sites, the end at most 'past' beyond a line
+    # channel end: whole sites, the end at most 'past' beyond a line, and no
+    # core strap in the gcell column beside it, which carries the wires that
+    # turn round the macro's corners
     set best {}
-    for {set n -15} {$n <= 15} {incr n} {
+    for {set n -30} {$n <= 30} {incr n} {
         set new_x [expr {$x + $n * $site}]
         if {$new_x < $core_left - $eps || $new_x + $width > $core_right + $eps} continue
         set end [expr {$channel_side eq "east" ? $new_x + $width : $new_x}]
         set depth [expr {$channel_side eq "east" ? $end - floor($end / $gcell) * $gcell : ceil($end / $gcell) * $gcell - $end}]
         if {$depth > $past + $eps} continue
+        if {$channel_side eq "east"} {
+            set column [expr {floor(($end + $eps) / $gcell) * $gcell}]
+        } else {
+            set column [expr {ceil(($end - $eps) / $gcell) * $gcell - $gcell}]
+        }
+        if {[strap_in $column [expr {$column + $gcell}]]} continue
         if {$best eq {} || abs($new_x - $x) < abs($best - $x)} { set best $new_x }
     }
     if {$best eq {}} {

@@ -3,6 +3,9 @@
 # Power grid of the Volans-TTE chip
 # =============================================================================
 
+# The TopMetal1 straps' place is shared with the macro placement
+source [file join [file dirname [info script]] targets.tcl]
+
 # -----------------------------------------------------------------------------
 # Supply connections
 # -----------------------------------------------------------------------------
@@ -27,7 +30,8 @@ add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacing
     -core_offsets 6.0 -connect_to_pads
 
 add_pdn_stripe -grid core_grid -layer Metal1    -width 0.44 -pitch 7.56 -offset 0 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.2  -pitch 75.6 -offset 13.6 -extend_to_core_ring
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width $::volans_strap_width_um -pitch $::volans_strap_pitch_um \
+    -offset $::volans_strap_offset_um -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width 2.2  -pitch 75.6 -offset 13.6 -extend_to_core_ring
 
 # Each rail meets a strap through a stack of single-column vias: a rail

@@ -90,3 +90,9 @@ set ::volans_pad_map {
         u_pad_smp_data_0 u_pad_iovdd_w1 u_pad_iovss_w2
     }
 }
+
+# The core grid's TopMetal1 straps: offset from the core's west edge, pitch
+# of each net's straps (VDD and VSS alternate at half of it) and width
+set ::volans_strap_offset_um 13.6
+set ::volans_strap_pitch_um  75.6
+set ::volans_strap_width_um  2.2
