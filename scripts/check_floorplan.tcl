@@ -109,16 +109,17 @@ foreach inst $macros {
         fault "$name faces its pins $facing, the plan has $wanted_facing"
     }
 
-    # A macro stands at its slot: within a gcell of the west or east core
-    # edge or of the end channel, or the sample channel beside the west
-    # sample buffer
+    # A macro stands at its slot: within the placement's reach (30 sites)
+    # of the west or east core edge or of the end channel, or at the sample
+    # channel beside the west sample buffer
     set slots [list [$core xMin] [expr {[$core xMin] + round($::volans_end_channel_um * $dbu)}]]
     if {$sample && $sample_west_xmax ne ""} {
         lappend slots [expr {$sample_west_xmax + round($::volans_sample_channel_um * $dbu)}]
     }
-    set at_slot [expr {[$box xMax] <= [$core xMax] && [$box xMax] > [$core xMax] - $gcell}]
+    set reach [expr {round(30 * $::volans_site_um * $dbu)}]
+    set at_slot [expr {[$box xMax] <= [$core xMax] && [$box xMax] >= [$core xMax] - $reach}]
     foreach slot $slots {
-        if {[$box xMin] >= $slot && [$box xMin] < $slot + $gcell} { set at_slot 1 }
+        if {[$box xMin] >= $slot && [$box xMin] <= $slot + $reach} { set at_slot 1 }
     }
     if {!$at_slot} {
         fault "$name stands at [microns [$box xMin]] um, at no slot of the plan"
@@ -130,6 +131,24 @@ foreach inst $macros {
         set edge [expr {$facing eq "south" ? [$box yMin] + $past : [$box yMax] - $past}]
         if {$edge % $gcell} {
             fault "$name has its pin edge [microns [expr {$edge % $gcell}]] um off a gcell line"
+        }
+    }
+
+    # and the gcell column beside its channel end holds no core strap
+    if {$facing in {south north}} {
+        set west_side [expr {[$box xMin] - [$core xMin] < [$core xMax] - [$box xMax]}]
+        if {$west_side} {
+            set column [expr {([$box xMax] / $gcell) * $gcell}]
+        } else {
+            set column [expr {(([$box xMin] + $gcell - 1) / $gcell) * $gcell - $gcell}]
+        }
+        set first [expr {[$core xMin] + round($::volans_strap_offset_um * $dbu)}]
+        set step  [expr {round($::volans_strap_pitch_um / 2.0 * $dbu)}]
+        set half  [expr {round($::volans_strap_width_um / 2.0 * $dbu)}]
+        for {set centre [expr {$first + (($column - $first) / $step - 1) * $step}]} {$centre - $half < $column + $gcell} {incr centre $step} {
+            if {$centre + $half > $column && $centre - $half < $column + $gcell} {
+                fault "$name has a core strap at [microns $centre] um in the gcell column beside its channel end"
+            }
         }
     }
 
