@@ -23,7 +23,7 @@ mkdir -p "$build"
 # The layout tool takes no arguments after its script, so they go in the
 # environment
 case $name in
-    xprop_reset | mbist_sim)
+    xprop_reset | mbist_sim | global_route)
         command=(tclsh "$script" "$@")
         ;;
     *)

@@ -20,6 +20,7 @@ table=(
     "shift_ir_drop|$cases/shift_thin_rails.def|FAIL shift_ir_drop: worst shift IR drop"
     "xprop_reset|$cases/xprop_unreset_pps.v|FAIL xprop_reset: 2 unknown"
     "mbist_sim|build/volans/synth.v $cases/mbist_stuck_bit_256x32.v|FAIL mbist_sim: BIST_STATUS 0x00080006, macro fails 0x0008 (delay-correction table)"
+    "global_route|$cases/grt_overflow_left.log|FAIL global_route: 1 tracks over after the last of 4 routes"
 )
 
 cd "$root"

@@ -14,6 +14,7 @@ set ::checks(func_sdc)      constraints/volans_func.sdc
 set ::checks(shift_sdc)     constraints/volans_shift.sdc
 set ::checks(capture_sdc)   constraints/volans_capture.sdc
 set ::checks(build_dir)     build/checks
+set ::checks(grt_log)       build/volans/orfs/logs/ihp-sg13g2/volans/base/5_1_grt.log
 
 # -----------------------------------------------------------------------------
 # Utilization
