@@ -189,8 +189,16 @@ The table lists every finding and where it stands.
        through the core ring's via stacks.
      - Minor
      - The west macros of both inner rows stand 60.48 um in from the core
-       edge, leaving a routing channel kept free of cells.
-     - Global route of run R010 (before and after in its record)
+       edge, leaving a routing channel kept free of cells (R010: 144
+       tracks). Then each lane's macro takes the slot that faces its
+       logic, the sample buffers stand turned so that they wall off no
+       band, the inner gaps hold no cells, the pin edges lie on the gcell
+       grid, the rail via stacks are one column wide and global routing
+       weighs congestion alone, and no core strap stands beside a
+       macro's channel end (R013: 1 track on the first route, 0 after the
+       repairs, which the ``global_route`` check holds).
+     - Global route of runs R010 and R013 (steps and changes taken back in
+       R013's record)
    * - R21
      - The 0.6 ns skew holds across shift groups, but in capture the core
        sinks take the four scan clocks from four pads. The own check

@@ -533,30 +533,49 @@ outline now takes 10%. The core is 1,800 x 2,101.68 um (556 rows) and the
 die 2,541 x 2,843 um, within the die area goal of 7,235,000 um\ :sup:`2`.
 
 The eight state macros stand in four rows of two against the west and east
-core edges, which leaves a central channel of 231.04 um between the outer
+core edges, which leaves a central channel of about 231 um between the outer
 rows (1,800 - 2 x 784.48). Two rows sit at the north edge (R0, pins facing
 south) and two at the south edge (MX, pins facing north). Every macro has a
-halo of 40 um on its pin edge and 10 um on its other edges. The west macros
-of the two inner rows stand 60.48 um in from the west core edge, and a
-blockage keeps that end channel free of cells, so that wires between a
-band and the central band can pass the row's west end inside the core.
-The central channel between the inner rows is therefore 170.56 um wide.
+halo of 40 um on its pin edge and 10 um on its other edges (25 um on the
+central macros, where the wires between the bands turn round their
+corners). The west macros of the two inner rows stand 60.48 um in from the
+west core edge, and blockages keep that end channel and the gap between
+each inner row's two macros free of cells, so that wires between a band and
+the central band pass the rows inside the core. Every unturned macro stands
+within 30 sites of its place so that its pin edge lies 0.8 um past a line
+of the global route's gcells (7.2 um), into the gcell that holds the pins,
+its end toward the channel just past a line, and no TopMetal1 strap of the
+core grid in the gcell column beside that end, which carries the wires that
+turn round the macro's corners.
 
-Each lane's logic lies near its macro's pin edge. The outer bands are
-240.4 um high and the inner bands 195.3 um, the heights at which the lanes
-filled them at R007, and the central band takes the rest, about 973 um
-(2,101.68 - 4 x 64.36 - 2 x 240.4 - 2 x 195.3). The central band holds sample
-buffers A and B at the west, near the sample pads, the dump ring and the
-delay table at the east, and the shared units between them. The sample
-broadcast, the records and the host's lane accesses reach the north and
-south bands through the central channel, which is kept free of macros.
+Each lane's logic lies on its macro's pin side. The lanes are alike, and
+global placement gives the logic of whichever lane stands in a slot the
+same place, so each lane's macro takes the slot whose pin side faces that
+place (run R013): lanes 2 and 1 in the north row, 3 and 0 in the next, 6 and
+5 in the row below the central band and 4 and 7 in the south row (west,
+east). The outer bands are 240.4 um high and the inner bands 195.3 um, the
+heights at which the lanes filled them at R007, and the central band takes
+the rest, about 973 um (2,101.68 - 4 x 64.36 - 2 x 240.4 - 2 x 195.3).
+
+The central band holds sample buffers A and B at the west, near the sample
+pads, the dump ring and the delay table at the east, and the shared units
+between them. The sample buffers stand turned a quarter (R90) with their
+pins east, B against the west core edge and A beside it across a 100 um
+channel that holds B's pin access, so that they close no band off from the
+next; lying flat across the band, they split the logic of the lanes there
+from their macros and left the global route's overflow at their corners
+(run R013). The sample broadcast, the records and the host's lane accesses
+reach the north and south bands through the central channel, which is kept
+free of macros.
 
 The power grid is a TopMetal1 and TopMetal2 mesh fed by a core ring from the
-six VDD and six VSS pads, with Metal5 straps across the macros' Metal4
-supply pins. Signals route on Metal1 to TopMetal2. Static IR drop must stay
-under 2% per rail at 1.25 times the full-tracking workload's power, which
-is 1.6% at the workload's own power, and under 2% in shift with all four
-groups shifting at 50 MHz.
+six VDD and six VSS pads. The Metal1 rails meet the TopMetal1 straps through
+stacks of one via column. Metal5 straps cross the Metal4 supply pins of the
+unturned macros; on the turned sample buffers, whose supply pins then run
+east to west, TopMetal1 straps cross them instead. Signals route on Metal1
+to TopMetal2. Static IR drop must stay under 2% per rail at 1.25 times the
+full-tracking workload's power, which is 1.6% at the workload's own power,
+and under 2% in shift with all four groups shifting at 50 MHz.
 
 10 Test
 =======

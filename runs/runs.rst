@@ -148,6 +148,16 @@ of all modes and corners.
      - 0 (router); 0 (decks)
      - 1.008
      - `011-release <011-release.rst>`_
+   * - R013
+     - b381c5b (layout commits 71b3447 and 45a1325)
+     - routed and GDS (``make final``); global route judged for each floorplan
+     - +0.543 (flow's own final timing, 45a1325)
+     - 0.000
+     - +0.090 (flow, 45a1325)
+     - 1 track first, 0 after repair (45a1325)
+     - 0 (router)
+     - 1.008
+     - `013-global-route <013-global-route.rst>`_
 
 Cell area is the synthesized standard-cell area, without macros (0.833 mm2)
 and pads (1.037 mm2), and before the scan swap, which adds 0.156 mm2.
