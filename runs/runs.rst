@@ -158,6 +158,16 @@ of all modes and corners.
      - 0 (router)
      - 1.008
      - `013-global-route <013-global-route.rst>`_
+   * - R014
+     - b381c5b (layout commit c43f5dd)
+     - clean build, whole sign-off with ``--release``, SIGNOFF FAIL (drc, record)
+     - +0.538
+     - 0.000
+     - +0.091
+     - 1 track first, 0 after repair
+     - 0 (router); 1 TM2.bR (decks)
+     - 1.008
+     - `014-release-attempt <014-release-attempt.rst>`_
 
 Cell area is the synthesized standard-cell area, without macros (0.833 mm2)
 and pads (1.037 mm2), and before the scan swap, which adds 0.156 mm2.
