@@ -27,7 +27,13 @@ Interface Specification, and the design is described in the Volans-TTE
 Design Specification.
 
 These notes are release 1.0. Figures marked R010 come from the views of
-the release build, run R010.
+the release build, run R010. The layout of the repository's head differs
+from release 1.0: its sample buffers stand turned at the west of the
+central band and the lane macros in new slots (Design Specification,
+section 9, run R013), with the same outline, pads and ports. That layout has
+not yet passed the sign-off (run R014: one DRC marker and the record), so
+release 1.0 stays the released one, and these notes are not yet brought to
+the new layout's views.
 
 2 Hand-off views
 ================

@@ -29,6 +29,20 @@ release build itself then ended in SIGNOFF PASS too (run R012, 30 checks
 passed), and `runs/signoff.csv` holds its figures. The RTL is frozen at
 commit b381c5b.
 
+**The repository's head has a new layout that has not yet passed the
+sign-off.** To clear the global route's overflow, the sample buffers stand
+turned at the west of the central band, each lane's macro takes the slot
+that faces its logic, and the power grid and router settings changed (run
+R013, runs/013-global-route.rst): the global route now ends with no edge
+over capacity (144 tracks at R011). The whole sign-off of that layout from
+a clean checkout with `--release` (run R014, commit c43f5dd) ended in
+SIGNOFF FAIL, 29 checks passed, with two misses listed in `signoff/pending`:
+one DRC marker of TM2.bR (a signal wire on TopMetal2 4.99 um from a wide
+pad strap, a rule the router does not hold) and the record, whose figures
+moved with the layout. Every own and scan check passed there. The layout
+picture above is R014's. Release 1.0 (tag v1.0, commit 87ed191) stays the
+released chip until the new layout passes.
+
 Closed since R009:
 
 - Shift times every path between scan groups at the staggered edges, setup
@@ -39,17 +53,24 @@ Closed since R009:
   7,224,063 um2 against the goal of 7,235,000 um2, at 55.9% utilization.
 - Routing channels at the inner macro rows' west ends took the global
   route's overflow off the core ring's via stacks.
+- The global route of the new layout ends with no gcell edge over capacity
+  (R013, R014; `make check-global-route`, self-tested on a log with one
+  track over).
 - `clock_skew` measures the core sinks in capture too, and delay cells
   behind the early scan clocks align the four groups.
 - The hand-off views, the integration notes and release 1.0.
 
 Open:
 
-- **Global route overflow.** The global route still ends with 144 tracks of
-  overflow (R011), in the central channel at the corners of the macros' pin
-  edges, and the tightest area is at 97% of what detailed routing can fill.
-  Detailed routing ends with no violation. Each floorplan tried was judged
-  at global route (runs/010-closure.rst, section 3), and none ended at zero.
+- **New layout not signed off.** R014 failed on one TM2.bR DRC marker and
+  on the record (above); the next steps are a rule-aware fix of that one
+  wire and a `--record` run, then `--release`. Its shift IR drop is 1.82%
+  (own check) against the 2% limit, where release 1.0 had 1.23%, since the
+  one-column rail via stacks that gave the global route its room add
+  resistance.
+- The first global route of the new layout leaves one track over in the
+  filter's area; the stage's update after timing repair clears it before
+  detailed routing (`global_route` check).
 - The sample FIFO reports no overflow of its own, and the specification
   gives no exact first sample after a sample-path release, so the bench
   checks a lower bound (Interface Specification, section 1.3).
