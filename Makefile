@@ -33,7 +33,7 @@ PLACE_SCRIPTS     := flow/config.mk flow/post_place.tcl flow/constraint_checks.t
 SCAN_SCRIPTS      := flow/config.mk flow/closing.mk flow/pre_resize.tcl $(wildcard flow/scan_stitch.tcl)
 CTS_SCRIPTS       := flow/config.mk flow/closing.mk flow/post_cts.tcl flow/scan_clock_balance.tcl $(FLOW_SDC)
 GRT_SCRIPTS       := flow/config.mk flow/closing.mk flow/route.mk flow/pre_global_route.tcl
-ROUTE_SCRIPTS     := flow/config.mk flow/closing.mk flow/route.mk flow/post_route.tcl flow/extraction.tcl flow/targets.tcl
+ROUTE_SCRIPTS     := flow/config.mk flow/closing.mk flow/route.mk flow/post_route.tcl flow/extraction.tcl flow/targets.tcl $(ROUTE_RULE_FILES)
 FINAL_SCRIPTS     := flow/config.mk flow/closing.mk flow/route.mk
 
 PNR_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \

@@ -24,9 +24,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # -----------------------------------------------------------------------------
 
 # The ring on TopMetal1 and TopMetal2 takes the supply from the core supply
-# pads on all four sides
+# pads on all four sides.  Its 10 um TopMetal2 lines stand 5 um apart, as the
+# kit's rule TM2.bR asks of lines wider than 5 um over a parallel run of more
+# than 50 um; the detailed router holds that rule (flow/topmetal2_rules.lef)
+# and counted the former 3 um as two violations it could not mend.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 \
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings {3.0 5.0} \
     -core_offsets 6.0 -connect_to_pads
 
 add_pdn_stripe -grid core_grid -layer Metal1    -width 0.44 -pitch 7.56 -offset 0 -followpins -extend_to_core_ring
