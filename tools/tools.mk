@@ -30,7 +30,10 @@ ORFS_CMD      = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLO
                 OPENROAD_EXE=$(LAYPNR_EXE) NUM_CORES=$(THREADS)
 # the stages after placement, with the settings of each stage's own file
 ORFS_CLOSING_CMD = $(ORFS_CMD) DESIGN_CONFIG=$(abspath flow/closing.mk)
-ORFS_ROUTE_CMD   = $(ORFS_CMD) DESIGN_CONFIG=$(abspath flow/route.mk)
+# detailed routing first reads the rules that the kit's technology LEF lacks
+ROUTE_RULE_FILES := tools/route_rules.tcl flow/topmetal2_rules.lef
+ORFS_ROUTE_CMD   = $(ORFS_CMD) DESIGN_CONFIG=$(abspath flow/route.mk) \
+                   PRE_DETAIL_ROUTE_TCL=$(abspath tools/route_rules.tcl)
 # usage: $(PNR_SCRIPT) SCRIPT, with the script's inputs in the environment
 PNR_SCRIPT    = $(LAYPNR_EXE) -no_init -threads $(THREADS) -exit
 
