@@ -17,18 +17,23 @@ clock_tree_load $def $test_modes
 # Sinks
 # -----------------------------------------------------------------------------
 
-lassign [clock_tree_walk] sinks buffers strays
+lassign [clock_tree_walk] sinks buffers strays diodes
 set pins [concat {*}[dict values $sinks]]
 puts "[llength $pins] core-domain sinks behind [dict size $sinks] group muxes, $buffers tree buffers"
 
 set branch_muxes [lmap {mux func_clock test_clock} $::checks(branch_muxes) {set mux}]
-lassign [clock_tree_walk $branch_muxes] branch_sinks branch_buffers branch_strays
+lassign [clock_tree_walk $branch_muxes] branch_sinks branch_buffers branch_strays branch_diodes
 puts "[llength [concat {*}[dict values $branch_sinks]]] sinks behind [dict size $branch_sinks] other muxes,\
     $branch_buffers tree buffers"
 
 set strays [concat $strays $branch_strays]
 foreach stray [lrange $strays 0 9] {
     puts "stray clock pin $stray"
+}
+set diodes [concat $diodes $branch_diodes]
+puts "[llength $diodes] antenna diodes on the clock nets, loads and not sinks"
+foreach diode [lrange $diodes 0 9] {
+    puts "antenna diode $diode"
 }
 
 # Clock that each mux passes in each mode

@@ -5,8 +5,11 @@
 
 # Walks the netlist from each mux output, the group muxes unless others are
 # given, through buffers, inverters and clock gates.  A register clock pin
-# or a macro clock pin ends a branch as a sink; any other pin ends it as a
-# stray and is listed.
+# or a macro clock pin ends a branch as a sink.  The pin of an antenna diode
+# (a cell of the targets' antenna_cells with no output) is a load that the
+# router's antenna repair put on the net: it ends a branch as a diode, is
+# neither sink nor stray, and is listed.  Any other pin ends a branch as a
+# stray and is listed.  Returns sinks, tree buffer count, strays and diodes.
 proc clock_tree_walk {{muxes {}}} {
     if {[llength $muxes] == 0} {
         set muxes $::checks(group_muxes)
@@ -14,6 +17,7 @@ proc clock_tree_walk {{muxes {}}} {
     set sinks {}
     set buffers 0
     set strays {}
+    set diodes {}
     set seen {}
     foreach mux $muxes {
         set inst [get_cells -quiet $mux]
@@ -47,6 +51,8 @@ proc clock_tree_walk {{muxes {}}} {
                     foreach output [get_pins -of_objects $cell -filter "direction == output"] {
                         lappend queue [get_nets -of_objects $output]
                     }
+                } elseif {[clock_tree_is_diode $cell $lib_cell]} {
+                    lappend diodes $name
                 } else {
                     lappend strays $name
                 }
@@ -57,7 +63,19 @@ proc clock_tree_walk {{muxes {}}} {
         }
         dict set sinks $mux $group
     }
-    list $sinks $buffers $strays
+    list $sinks $buffers $strays $diodes
+}
+
+# True for an instance of an antenna diode cell of the targets: its Liberty
+# cell matches antenna_cells and it drives nothing
+proc clock_tree_is_diode {cell lib_cell} {
+    set matched 0
+    foreach pattern $::checks(antenna_cells) {
+        if {[string match $pattern [get_name $lib_cell]]} {
+            set matched 1
+        }
+    }
+    expr {$matched && [llength [get_pins -quiet -of_objects $cell -filter "direction == output"]] == 0}
 }
 
 # Late arrival of the rising transition at each sink in one scene, from the

@@ -10,10 +10,11 @@ source [file join [file dirname [info script]] clock_tree.tcl]
 
 set def [lindex [concat [check_args] $::checks(final_def)] 0]
 clock_tree_load $def
-lassign [clock_tree_walk] sinks buffers strays
+lassign [clock_tree_walk] sinks buffers strays diodes
 
 set pins [concat {*}[dict values $sinks]]
-puts "[llength $pins] sinks behind [dict size $sinks] group muxes, $buffers tree buffers"
+puts "[llength $pins] sinks behind [dict size $sinks] group muxes, $buffers tree buffers,\
+    [llength $diodes] antenna diodes"
 
 # -----------------------------------------------------------------------------
 # Latest sink in each corner

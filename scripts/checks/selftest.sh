@@ -21,6 +21,15 @@ table=(
     "xprop_reset|$cases/xprop_unreset_pps.v|FAIL xprop_reset: 2 unknown"
     "mbist_sim|build/volans/synth.v $cases/mbist_stuck_bit_256x32.v|FAIL mbist_sim: BIST_STATUS 0x00080006, macro fails 0x0008 (delay-correction table)"
     "global_route|$cases/grt_overflow_left.log|FAIL global_route: 1 tracks over after the last of 4 routes"
+    "clock_skew|$cases/clock_stray_gate.def|FAIL clock_skew: skew 0.199 ns"
+    "insertion_delay|$cases/clock_stray_gate.def|FAIL insertion_delay: insertion delay 1.191 ns"
+)
+
+# Inputs that must pass: the same small clock tree with an antenna diode
+# where the stray gate was, a load that the router's antenna repair may add
+good=(
+    "clock_skew|$cases/clock_antenna_diode.def|PASS clock_skew: skew 0.199 ns"
+    "insertion_delay|$cases/clock_antenna_diode.def|PASS insertion_delay: insertion delay 1.191 ns"
 )
 
 cd "$root"
@@ -39,8 +48,22 @@ for row in "${table[@]}"; do
     fi
 done
 
+for row in "${good[@]}"; do
+    IFS='|' read -r name inputs expected <<< "$row"
+    # shellcheck disable=SC2086
+    scripts/checks/run_check.sh "$name" $inputs > /dev/null
+    status=$?
+    verdict=$(tail -n 1 "$CHECKS_BUILD/$name.log")
+    if [[ $status -eq 0 && $verdict == "$expected"* ]]; then
+        echo "passed as it should  $verdict"
+    else
+        echo "WRONG  $name on $inputs: status $status, $verdict"
+        faults=$((faults + 1))
+    fi
+done
+
 if [[ $faults -gt 0 ]]; then
     echo "FAIL check-selftest: $faults checks did not fail on their bad inputs"
     exit 1
 fi
-echo "PASS check-selftest: ${#table[@]} checks failed on their bad inputs"
+echo "PASS check-selftest: ${#table[@]} checks failed on their bad inputs, ${#good[@]} passed on their good ones"

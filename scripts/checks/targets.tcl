@@ -32,6 +32,8 @@ set ::checks(physical_cells) {sg13g2_fill_* sg13g2_decap_* sg13g2_tap* sg13g2_an
 # -----------------------------------------------------------------------------
 
 set ::checks(core_clock)      clk_core
+# Antenna diodes that the router's antenna repair may put on a clock net
+set ::checks(antenna_cells)   {sg13g2_antennanp}
 set ::checks(core_clock_pad)  u_pad_clk_core
 set ::checks(group_muxes)     {u_core.u_clkrst.u_core_mux0.u_cell u_core.u_clkrst.u_core_mux1.u_cell
                                u_core.u_clkrst.u_core_mux2.u_cell u_core.u_clkrst.u_core_mux3.u_cell}
