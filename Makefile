@@ -320,7 +320,7 @@ shift-crossings:
 CI_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci function
-ci: function place picture check-floorplan equivalence early
+ci: function place picture check-floorplan equivalence early check-selftest
 
 function:
 	signoff run signoff/volans.toml -j $(THREADS) --out build/signoff-ci --only $(CI_CHECKS)
