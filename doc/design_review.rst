@@ -196,7 +196,8 @@ The table lists every finding and where it stands.
        grid, the rail via stacks are one column wide and global routing
        weighs congestion alone, and no core strap stands beside a
        macro's channel end (R013: 1 track on the first route, 0 after the
-       repairs, which the ``global_route`` check holds).
+       repairs, which the ``global_route`` check holds; R015: 2 tracks on
+       the first route, 0 after the repairs).
      - Global route of runs R010 and R013 (steps and changes taken back in
        R013's record)
    * - R21

@@ -573,7 +573,10 @@ six VDD and six VSS pads. The Metal1 rails meet the TopMetal1 straps through
 stacks of one via column. Metal5 straps cross the Metal4 supply pins of the
 unturned macros; on the turned sample buffers, whose supply pins then run
 east to west, TopMetal1 straps cross them instead. Signals route on Metal1
-to TopMetal2. Static IR drop must stay under 2% per rail at 1.25 times the
+to TopMetal2, where the detailed router holds the kit's wide-line spacing
+(5 um beside a TopMetal2 line wider than 5 um over a parallel run of more
+than 50 um), and the ring's TopMetal2 lines stand 5 um apart for the same
+rule. Static IR drop must stay under 2% per rail at 1.25 times the
 full-tracking workload's power, which is 1.6% at the workload's own power,
 and under 2% in shift with all four groups shifting at 50 MHz.
 
