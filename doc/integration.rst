@@ -26,14 +26,14 @@ sealed and filled layout. The die is 2,541 x 2,843 um and the core
 Interface Specification, and the design is described in the Volans-TTE
 Design Specification.
 
-These notes are release 1.0. Figures marked R010 come from the views of
-the release build, run R010. The layout of the repository's head differs
-from release 1.0: its sample buffers stand turned at the west of the
-central band and the lane macros in new slots (Design Specification,
-section 9, run R013), with the same outline, pads and ports. That layout has
-not yet passed the sign-off (run R014: one DRC marker and the record), so
-release 1.0 stays the released one, and these notes are not yet brought to
-the new layout's views.
+These notes are release 1.1. Its layout differs from release 1.0: the
+sample buffers stand turned at the west of the central band and the lane
+macros in new slots (Design Specification, section 9, run R013), and the
+ring's TopMetal2 lines stand 5 um apart (run R015), with the same outline,
+pads and ports. Figures marked R015 come from the views of the clean build
+of run R015, on which the release runs R016 and R017 were made; figures
+marked R010 are those of release 1.0 where the view did not change (the
+pad map and the chain map are the same in R015).
 
 2 Hand-off views
 ================
@@ -97,20 +97,20 @@ Note that the fast model takes the macros' view at -55 C. Each model gives
 the die's area and ``IOVDD`` at the I/O voltage of its pad library (3.0,
 3.3 and 3.6 V).
 
-The timing reports of the views give the worst slack below (R010). No
+The timing reports of the views give the worst slack below (R015). No
 endpoint fails in either mode. ``capture`` and the typical corner are not
 reported in the views. The sign-off times all three modes at all three
 corners.
 
-.. table:: Worst slack in the view reports, R010
+.. table:: Worst slack in the view reports, R015
 
    =========  ===================  ==========  =========  ====================================
    Mode       Corner               Setup (ns)  Hold (ns)  Report
    =========  ===================  ==========  =========  ====================================
-   ``func``   ``slow_1p08V_125C``  0.437       0.285      ``timing_func_slow_1p08V_125C.rpt``
-   ``func``   ``fast_1p32V_m40C``  3.087       0.086      ``timing_func_fast_1p32V_m40C.rpt``
-   ``shift``  ``slow_1p08V_125C``  3.772       0.285      ``timing_shift_slow_1p08V_125C.rpt``
-   ``shift``  ``fast_1p32V_m40C``  3.842       0.086      ``timing_shift_fast_1p32V_m40C.rpt``
+   ``func``   ``slow_1p08V_125C``  0.939       0.308      ``timing_func_slow_1p08V_125C.rpt``
+   ``func``   ``fast_1p32V_m40C``  3.073       0.097      ``timing_func_fast_1p32V_m40C.rpt``
+   ``shift``  ``slow_1p08V_125C``  4.050       0.318      ``timing_shift_slow_1p08V_125C.rpt``
+   ``shift``  ``fast_1p32V_m40C``  4.127       0.097      ``timing_shift_fast_1p32V_m40C.rpt``
    =========  ===================  ==========  =========  ====================================
 
 3 Pad map
@@ -127,7 +127,7 @@ sides.
 The table gives every pad in order along its side, north and south from west
 to east, east and west from north to south, with its bond pad centre in um
 from the die's lower left corner. It is written by
-``scripts/doc/pad_table.py`` from ``volans_pads.txt`` of R010.
+``scripts/doc/pad_table.py`` from ``volans_pads.txt`` of R010 (the same in R015).
 
 .. table:: Pad map
 
@@ -239,8 +239,8 @@ TopMetal2 mesh, with Metal5 straps across the macros' supply pins.
 The current below is the power divided by 1.2 V, and the current per pad
 divides it evenly over the six ``VDD`` pads. The same current returns
 through the six ``VSS`` pads. The specification's estimate is 50 mW in the
-full-tracking workload, and the sign-off measured 48.26 mW for that workload
-(R010). The views' functional IR analysis takes 1.25 times the 48.29 mW of
+full-tracking workload, and the sign-off measured 48.15 mW for that workload
+(R015). The views' functional IR analysis takes 1.25 times the 48.29 mW of
 R007. Shift draws about three times the functional current, so the tester
 supply must carry it.
 
@@ -249,10 +249,10 @@ supply must carry it.
    ===========================================  ==========  ============  =======  ================================
    Case                                         Power (mW)  Current (mA)  Per pad  Source of the power
    ===========================================  ==========  ============  =======  ================================
-   Workload                                     48.26       40.2          6.7 mA   Sign-off power, R010
+   Workload                                     48.15       40.1          6.7 mA   Sign-off power, R015
    Specification's estimate, 1.25 x 50 mW       62.5        52.1          8.7 mA   Design Specification, section 12
-   Functional IR analysis, 1.25 x the workload  60.36       50.3          8.4 mA   ``ir_func.rpt``, R010
-   Shift, four groups at 50 MHz                 172.04      143.3         23.9 mA  ``ir_shift.rpt``, R010
+   Functional IR analysis, 1.25 x the workload  60.36       50.3          8.4 mA   ``ir_func.rpt``, R015
+   Shift, four groups at 50 MHz                 168.52      140.4         23.4 mA  ``ir_shift.rpt``, R015
    ===========================================  ==========  ============  =======  ================================
 
 The I/O supply current depends on the board loads and the output activity,
@@ -264,20 +264,20 @@ and it is not estimated in the views.
 The static IR drop of the core grid is analysed at the typical corner with
 the nominal wires and one source at each core supply pad. In ``func`` the
 grid carries 1.25 times the sign-off's workload power, spread over the cells
-as the timer's own estimate spreads it (84.35 mW at its default activity,
-R010). In ``shift`` every scan flop toggles at each edge of its group clock,
+as the timer's own estimate spreads it (76.85 mW at its default activity,
+R015). In ``shift`` every scan flop toggles at each edge of its group clock,
 the worst pattern for the grid, and the timer's estimate is taken as it
 stands. The staggered edges spread that current over the cycle but leave its
 average, which is what a static analysis sees. The specification's limit is
 2% of 1.2 V in both cases. The table gives the worst drop on each rail.
 
-.. table:: Static IR drop, R010
+.. table:: Static IR drop, R015
 
    =========  ==========  ============  ============  =====  =====  ================
    Mode       Power (mW)  ``VDD`` (mV)  ``VSS`` (mV)  Worst  Limit  Report
    =========  ==========  ============  ============  =====  =====  ================
-   ``func``   60.36       6.54          5.49          0.54%  2%     ``ir_func.rpt``
-   ``shift``  172.04      15.95         14.27         1.33%  2%     ``ir_shift.rpt``
+   ``func``   60.36       9.25          5.45          0.77%  2%     ``ir_func.rpt``
+   ``shift``  168.52      22.29         15.77         1.86%  2%     ``ir_shift.rpt``
    =========  ==========  ============  ============  =====  =====  ================
 
 5 Clocks and board timing
@@ -479,7 +479,7 @@ capture simulation runs eight patterns, two for each group.
 7.4 Chains
 ----------
 
-The chains are listed below from ``volans_chains.txt`` of R010. The table is
+The chains are listed below from ``volans_chains.txt`` of R010 (the same in R015). The table is
 written by ``scripts/doc/chain_table.py``. Bit 0 of a chain is nearest to
 its scan input, and a lockup latch stands after the bit given. Branches
 name the clock muxes that drive the chain's flops (the core, sample and SPI
@@ -515,10 +515,10 @@ group's edge, the bit applied in one cycle is taken at the next edge, and
 the project's capture simulation gives each load 1,424 cycles (28.48 us).
 
 The shift and capture simulations of this protocol passed on the final
-netlist of R010 and of the release build R011. Eight chains were flushed
-with a 256-bit pattern each in 1,680 cycles, and eight capture patterns
-unloaded 20,642 captured bits with no mismatch against the netlist before
-stitching.
+netlist of R010, of the release 1.0 build R011 and of the release 1.1 build
+R015. Eight chains were flushed with a 256-bit pattern each in 1,680
+cycles, and eight capture patterns unloaded 20,638 captured bits (R015;
+20,642 at R011) with no mismatch against the netlist before stitching.
 
 7.5 Memory BIST
 ---------------
@@ -562,11 +562,15 @@ which ended 6,067 cycles (51.6 us) after the start, read 0x00000002 with
 8 Open items
 ============
 
-Release 1.0 passed the whole sign-off with the release bars (run R011) and
+Release 1.1 passed the whole sign-off with the release bars (run R017) and
 leaves these items open, none of which the sign-off counts.
 
-- The global route of the layout ends with 144 tracks of overflow in the
-  central channel, which detailed routing clears with no violation.
+- The first global route leaves two gcell edges two tracks over in the
+  filter's area; the stage's route updates after timing repair clear them,
+  and detailed routing starts with no edge over capacity.
+- The shift IR drop is 1.86% in the views (1.81% in the own check) against
+  the 2% limit, closer than release 1.0's 1.33%, since the rail via stacks
+  are one column wide.
 - The sample FIFO reports no overflow of its own (Interface Specification,
   section 1.3).
 - The epoch-to-tag delay is not visible at the pins. Assertions in the RTL

@@ -168,6 +168,36 @@ of all modes and corners.
      - 0 (router); 1 TM2.bR (decks)
      - 1.008
      - `014-release-attempt <014-release-attempt.rst>`_
+   * - R015
+     - b381c5b (layout commit beb32d6)
+     - clean build, whole sign-off with ``--record``, SIGNOFF FAIL (the two pending rows only)
+     - +0.856
+     - 0.000
+     - +0.097
+     - 2 tracks first, 0 after repair
+     - 0 (router, with the TopMetal2 rule); 0 (decks)
+     - 1.008
+     - `015-topmetal2-rule <015-topmetal2-rule.rst>`_
+   * - R016
+     - b381c5b (R015's build, commit 7645172)
+     - whole sign-off with ``--record``, SIGNOFF PASS
+     - +0.856
+     - 0.000
+     - +0.097
+     - 2 tracks first, 0 after repair
+     - 0 (router); 0 (decks)
+     - 1.008
+     - `016-release-1.1 <016-release-1.1.rst>`_
+   * - R017
+     - b381c5b (R015's build, release commit 252f539)
+     - whole sign-off with ``--release``, SIGNOFF PASS, release 1.1
+     - +0.856
+     - 0.000
+     - +0.097
+     - 2 tracks first, 0 after repair
+     - 0 (router); 0 (decks)
+     - 1.008
+     - `016-release-1.1 <016-release-1.1.rst>`_
 
 Cell area is the synthesized standard-cell area, without macros (0.833 mm2)
 and pads (1.037 mm2), and before the scan swap, which adds 0.156 mm2.

@@ -18,106 +18,117 @@ hand-off views, pads, supplies and test protocol in
 
 ## Status
 
-The chip is released as 1.0. The whole sign-off ended in SIGNOFF PASS with
-`--release` in all three modes, on a clean build of the release commit
-87ed191 (run R011, `make signoff SIGNOFF_FLAGS=--release`), with
-`signoff/pending` empty, and every own check and scan check passed in the
-same target. R011 compared its figures with those that run R010 had
-recorded (commit 87ed191), on a build of the same flow without the one
-antenna diode, and found all within 2%. A whole run with `--record` on the
-release build itself then ended in SIGNOFF PASS too (run R012, 30 checks
-passed), and `runs/signoff.csv` holds its figures. The RTL is frozen at
-commit b381c5b.
+The chip is released as 1.1 (tag `v1.1`, commit 252f539). Its layout is the
+new one of runs R013 and R015: the sample buffers stand turned at the west
+of the central band, each lane's macro takes the slot that faces its logic,
+the global route ends with no gcell edge over capacity, and the detailed
+router holds the kit's TopMetal2 wide-line spacing (rule TM2.bR), which the
+kit's technology LEF lacks. A clean clone of commit beb32d6, with `build/`
+linked to an empty folder, built every stage from synthesis (run R015). On
+that build the whole sign-off with `--record` ended in SIGNOFF PASS at
+commit 7645172 (run R016, 30 checks passed, `runs/signoff.csv` committed as
+252f539), and with `--release` at commit 252f539 (run R017), each in
+`func`, `shift` and `capture`, with `signoff/pending` empty and every own
+check and scan check passed in the same target. The layout picture above is
+R015's build. Release 1.0 (tag `v1.0`, commit 87ed191, runs R011 and R012)
+is the previous layout.
 
-**The repository's head has a new layout that has not yet passed the
-sign-off.** To clear the global route's overflow, the sample buffers stand
-turned at the west of the central band, each lane's macro takes the slot
-that faces its logic, and the power grid and router settings changed (run
-R013, runs/013-global-route.rst): the global route now ends with no edge
-over capacity (144 tracks at R011). The whole sign-off of that layout from
-a clean checkout with `--release` (run R014, commit c43f5dd) ended in
-SIGNOFF FAIL, 29 checks passed, with two misses listed in `signoff/pending`:
-one DRC marker of TM2.bR (a signal wire on TopMetal2 4.99 um from a wide
-pad strap, a rule the router does not hold) and the record, whose figures
-moved with the layout. Every own and scan check passed there. The layout
-picture above is R014's. Release 1.0 (tag v1.0, commit 87ed191) stays the
-released chip until the new layout passes.
+Closed since release 1.0:
 
-Closed since R009:
+- The global route ends with no gcell edge over capacity after the
+  stage's route updates (144 tracks at R011; R013, R015;
+  `make check-global-route`, self-tested on a log with one track over).
+- The one DRC marker of R014 (TM2.bR, a signal wire on TopMetal2 4.99 um
+  from a 13.33 um supply strap): the router reads the rule as a spacing
+  table before detailed routing, and the ring's TopMetal2 lines stand 5 um
+  apart (runs/015-topmetal2-rule.rst). Router 0 violations, sign-off DRC no
+  marker.
+- `clock_skew` and `insertion_delay` count an antenna diode on a clock net
+  as a load and still fail on any other stray pin (self-test cases for
+  both); `make ci` now runs the checks' self-test.
 
-- Shift times every path between scan groups at the staggered edges, setup
-  and hold, through the lockup latches. Only the pins that `scan_en`
-  deselects keep a bound of one tester cycle, named by pin
-  (runs/010-closure.rst, section 1).
-- The core is 1,800 x 2,101.68 um (556 rows) and the die 2,541 x 2,843 um,
-  7,224,063 um2 against the goal of 7,235,000 um2, at 55.9% utilization.
-- Routing channels at the inner macro rows' west ends took the global
-  route's overflow off the core ring's via stacks.
-- The global route of the new layout ends with no gcell edge over capacity
-  (R013, R014; `make check-global-route`, self-tested on a log with one
-  track over).
-- `clock_skew` measures the core sinks in capture too, and delay cells
-  behind the early scan clocks align the four groups.
-- The hand-off views, the integration notes and release 1.0.
+Closed before release 1.0 and kept: shift times every path between scan
+groups at the staggered edges, setup and hold, through the lockup latches,
+with only the pins that `scan_en` deselects bounded by pin
+(runs/010-closure.rst); the core is 1,800 x 2,101.68 um and the die
+7,224,063 um2 against the goal of 7,235,000 um2, at 55.9%; `clock_skew`
+measures the core sinks in capture too.
 
 Open:
 
-- **New layout not signed off.** R014 failed on one TM2.bR DRC marker and
-  on the record (above); the next steps are a rule-aware fix of that one
-  wire and a `--record` run, then `--release`. Its shift IR drop is 1.82%
-  (own check) against the 2% limit, where release 1.0 had 1.23%, since the
-  one-column rail via stacks that gave the global route its room add
-  resistance.
-- The first global route of the new layout leaves one track over in the
-  filter's area; the stage's update after timing repair clears it before
-  detailed routing (`global_route` check).
+- The shift IR drop is 1.81% (own check; 1.86% in the views) against the
+  2% limit, where release 1.0 had 1.23%, since the one-column rail via
+  stacks that gave the global route its room add resistance.
+- The first global route leaves two gcell edges two tracks over in the
+  filter's area; the stage's route updates after timing repair clear them
+  before detailed routing (`global_route` check). The residual moves by a
+  few tracks with any placement change.
+- The kit's own deck for TM2.bR does not flag two wide lines side by side
+  (the ring's former 3 um gap passed it); the router's reading of the rule
+  does, and the ring now meets it.
 - The sample FIFO reports no overflow of its own, and the specification
   gives no exact first sample after a sample-path release, so the bench
   checks a lower bound (Interface Specification, section 1.3).
 - The epoch-to-tag delay itself lies inside the chip. The bench checks
   that every tag holds its epoch's own sample, and the six-cycle bound is
   held by the RTL's assertions in the lane and the measurement unit.
-- The sign-off's `clock_skew_ns` (0.709 ns at R010) is taken per clock over
-  every sink, lockup latches' enables included, from the mean of early and
-  late arrival. The specification's skew is measured over the core-domain
-  flops and macros by the own check.
+- The sign-off's `clock_skew_ns` (0.706 ns at R016) is taken per clock over
+  every sink, lockup latches' enables included; the own check's whole-chip
+  line names `scan_clk3` in capture (the SPI branch). The specification's
+  skew is measured over the core-domain flops and macros by the own check.
 
 ## Targets
 
 Each target of the Design Specification, section 11, and each locked limit
-is listed with its figure. Sign-off figures come from run R011 on the release commit, and the own checks ran in the same `make signoff`.
+is listed with its figure. Sign-off figures come from run R016 (commit
+7645172) on the release build of R015, whose own checks ran in the same
+`make signoff`; run R017 at the release commit 252f539 repeated them with
+the release bars on that build.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, routed, every mode and corner, 5% OCV | 0 ns | +0.434 ns (func, slow) | R011, sign-off slack |
-| Hold, every mode and corner | 0 ns | +0.086 ns (func, fast) | R011, sign-off slack |
-| 117.5 MHz (8.51 ns) at the slow corner | 8.51 ns | met | R011, sign-off slack |
-| Slew, capacitance, fanout | kit and SDC limits | passed | R011, sign-off electrical |
-| Port budgets against the pad edge | locked budgets | passed | R011, sign-off sdc |
-| Shift crossings between groups, setup / hold | 0 ns | +12.47 ns / +5.15 ns | R010, `make shift-crossings` |
-| Clock-domain crossings | listed schemes | passed, 471 crossings | R011, sign-off crossings |
-| Utilization | 56% | 55.9% | R011, own check |
-| Die area | at most 7,235,000 um2 | 7,224,063 um2 | R011, sign-off goals |
-| Clock skew, core sinks, func / capture | 0.6 ns | 0.361 ns / 0.288 ns | R011, own check |
-| Insertion delay from clk_core | 3.5 ns | 2.502 ns | R011, own check |
-| Hold buffers | 10% of cell area | 0.88% | R011, own check |
-| Chain lengths | within 10% | 6.6% | R011, own check |
-| Functional IR drop at the workload's power | 1.6% | 0.42% | R011, sign-off ir |
-| Shift IR drop, four groups at 50 MHz | 2% | 1.23% | R011, own check |
+| Setup, routed, every mode and corner, 5% OCV | 0 ns | +0.856 ns (capture, slow); func +0.941 ns | R016, sign-off slack |
+| Hold, every mode and corner | 0 ns | +0.097 ns (func and capture, fast) | R016, sign-off slack |
+| 117.5 MHz (8.51 ns) at the slow corner | 8.51 ns | met | R016, sign-off slack |
+| Slew, capacitance, fanout | kit and SDC limits | passed | R016, sign-off electrical |
+| Port budgets against the pad edge | locked budgets | passed | R016, sign-off sdc |
+| Shift crossings between groups, setup / hold | 0 ns | +12.057 ns (slow) / +5.212 ns (fast), scan data pins | R017's build, `make shift-crossings` |
+| Clock-domain crossings | listed schemes | passed, 471 crossings | R016, sign-off crossings |
+| Utilization | 56% | 55.9% | R016, own check |
+| Die area | at most 7,235,000 um2 | 7,224,063 um2 | R016, sign-off goals |
+| Clock skew, core sinks, func / capture | 0.6 ns | 0.375 ns / 0.418 ns | R016, own check |
+| Insertion delay from clk_core | 3.5 ns | 2.462 ns | R016, own check |
+| Hold buffers | 10% of cell area | 1.23% | R016, own check |
+| Chain lengths | within 10% | 6.6% | R016, own check |
+| Functional IR drop at the workload's power | 1.6% | 0.64% | R016, sign-off ir |
+| Shift IR drop, four groups at 50 MHz | 2% | 1.81% | R016, own check |
+| Global route, edges over capacity after the last update | none | 0 (2 tracks on the first route) | R016, own check |
 | Code epoch to tag, constant and at most six cycles | 6 cycles | every tag at its epoch's own sample, 334 records over 8 lanes; the delay is held by RTL assertions | bench, tracking runs |
 | 1PPS after the seconds rollover | 3 cycles | 2 cycles at three rollovers | bench, `test=timescale` |
-| Six passes of every lane in one block | at most 29,375 cycles | 24,778 | R011, bench workload |
-| Channels tracked | at least 48 | 48 | R011, bench workload |
-| Shift, capture and BIST on the final netlist | pass | 8 of 8 chains flushed in 1,680 cycles; 20,642 captured bits with no mismatch; BIST status 0x00000002 on the final netlist | R011, own checks |
-| No control output unknown after reset | pass | 0 of 5 outputs and 1,096 registers | R011, own check |
-| Mutants caught, all / control | 85% / 70% | 100% / 100% | R011, sign-off mutants |
-| Coverage, lines / branches | 90% / 90% | 97.4% / 95.2% | R011, sign-off coverage |
-| Power, workload | none | 48.26 mW | R011, sign-off power |
-| Cells (synthesis) | 60,000 planned in the limits | 61,177 | R011, sign-off size |
-| DRC, kit deck with extra rules | no marker | none counted | R011, sign-off drc |
-| LVS | clean | passed | R011, sign-off lvs |
-| Antennas | ratio 200 | passed | R011, sign-off antenna |
-| Hand-off views equal the committed ones | LEF equal, Liberty within 1% | passed | R011, sign-off rebuilt |
+| Six passes of every lane in one block | at most 29,375 cycles | 24,778 | R016, bench workload |
+| Channels tracked | at least 48 | 48 | R016, bench workload |
+| Shift, capture and BIST on the final netlist | pass | 8 of 8 chains flushed in 1,680 cycles; 20,638 captured bits with no mismatch; BIST status 0x00000002 on the final netlist | R016, own checks |
+| No control output unknown after reset | pass | 0 of 5 outputs and 1,096 registers | R016, own check |
+| Mutants caught, all / control | 85% / 70% | 100% / 100% | R016, sign-off mutants |
+| Coverage, lines / branches | 90% / 90% | 97.4% / 95.2% | R016, sign-off coverage |
+| Power, workload | none | 48.15 mW | R016, sign-off power |
+| Cells (synthesis) | 60,000 planned in the limits | 61,177 | R016, sign-off size |
+| DRC, kit deck with extra rules | no marker | none counted; router 0 violations | R016, sign-off drc |
+| LVS | clean | passed | R016, sign-off lvs |
+| Antennas | ratio 200 | passed | R016, sign-off antenna |
+| Hand-off views equal the committed ones | LEF equal, Liberty within 1% | passed | R016, sign-off rebuilt |
+
+## Release 1.1
+
+Release 1.1 is commit 252f539, tagged `v1.1`. The release build is a clean
+clone of commit beb32d6 with `build/` linked to an empty folder, which built
+every stage from synthesis with 8 threads (run R015). The later commits
+change the own clock checks, `signoff/pending`, `runs/signoff.csv`, the
+tools' notes and documents, so that the runs at commits 7645172 (`--record`,
+run R016) and 252f539 (`--release`, run R017) redid no stage of the flow.
+Each wrote the hand-off views, ran the whole sign-off and the own checks,
+the memory BIST simulation of the final netlist and the scan checks, which
+all passed. The record is [runs/016-release-1.1.rst](runs/016-release-1.1.rst).
 
 ## Release 1.0
 
