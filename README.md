@@ -161,8 +161,11 @@ SG13G2 kit in `$PDK_ROOT` and the flow scripts in `$FLOW_HOME`.
 The test command is `make ci`. It runs `signoff run signoff/volans.toml
 --only lock,design,bench,coverage,mutants`, the flow through global
 placement, the equivalence proof of the placed netlist against the RTL,
-`signoff run --early` on the placed DEF, and the floorplan check. CI runs
-`.ci/run`, which calls it.
+`signoff run --early` on the placed DEF, the floorplan check, and the own
+checks' self-test (each check on its bad input, and the clock checks on a
+tree with an antenna diode, which must pass). CI runs `.ci/run`, which
+calls it; on a clean clone with an empty HOME it passed in 7m40s at commit
+9ad513b.
 
 `make final` builds the routed, sealed and filled GDS, `make views` the
 hand-off views of the final layout, `make checks` runs the project's own
