@@ -246,7 +246,7 @@ by writing 1.
    Address   Name                Access  Reset           Content
    ========  ==================  ======  ==============  ===============================================
    0x0000    ``ID``              RO      0x564F4C41      Chip identifier
-   0x0001    ``CONFIG``          RO      0x00003008      [7:0] lanes, [15:8] channels
+   0x0001    ``CONFIG``          RO      0x00013008      [7:0] lanes, [15:8] channels, [23:16] revision
    0x0002    ``CTRL``            RW      0x00000003      Control (4.1)
    0x0003    ``STATUS``          RO      --              Live status (4.2)
    0x0004    ``ERROR``           W1C     0               Sticky errors (4.3)
@@ -275,7 +275,8 @@ by writing 1.
    0x0025    ``TS_STEP_FRAC``    RW      0               Step [31:0]
    0x0026    ``TS_STEP_GO``      WO      --              Writing any value applies the step (7.2)
    0x0027    ``PPS_WIDTH``       RW      0x1999999A      1PPS high time, fraction of a second (100 ms)
-   0x0028    ``TP_CTRL``         RW      0x0000001F      [5:0] time-scale bit that drives ``tp_out``
+   0x0028    ``TP_CTRL``         RW      0x0000001F      [5:0] output-time bit that drives ``tp_out``
+   0x0029    ``PPS_DELAY``       RW      0               Output-time offset, signed, LSB (7.5); revision 1
    0x0030    ``FILT_CTRL``       RW      0x00000000      Filter control (4.6)
    0x0031    ``FILT_Q11``        RW      0x00000100      Phase process noise, unsigned Q16.16
    0x0032    ``FILT_Q22``        RW      0x00000010      Frequency process noise, unsigned Q16.16
@@ -294,7 +295,13 @@ by writing 1.
    0x0041    ``BIST_STATUS``     RO      0               [0] busy, [1] done, [2] fail, [31:16] macro fails
    ========  ==================  ======  ==============  ===============================================
 
-``CONFIG`` reads 0x00003008 for eight lanes, with 48 channels.
+``CONFIG`` reads 0x00013008 for eight lanes, with 48 channels, at design
+revision 1. The revision field reads 0 on release 1.1, which has no
+``PPS_DELAY``. There 0x0029 is unlisted, so a write is ignored and a read
+returns zero, and host software must check the revision before it relies
+on the register.
+A ``PPS_DELAY`` write moves both outputs at once. Section 7.5 gives the
+outcome of a write at a second boundary and of a write during a pulse.
 
 4.1 CTRL
 --------
@@ -619,13 +626,75 @@ the filter the new value.
 7.5 1PPS and time pulse
 -----------------------
 
-``pps_out`` rises within three core cycles of the change of the time
-scale's seconds field and stays high while the fraction is below
-``PPS_WIDTH``. A host step that changes the seconds also makes a pulse.
-``tp_out`` follows time-scale bit ``TP_CTRL`` (bit 32 is the seconds' least
-significant bit), so it is a square wave of 2\ :sup:`31-TP_CTRL` Hz for
-``TP_CTRL`` up to 31. Both outputs are registered and low while their
-enables are 0.
+Both outputs follow the output time ``O``, which is the time scale ``T``
+plus ``PPS_DELAY`` sign-extended to 64 bits, modulo 2\ :sup:`64`. A
+positive ``PPS_DELAY`` makes both outputs leave earlier by that time, so
+that a board whose output path delays them by a fixed amount can take it
+out. The range is plus or minus half a second. The time scale, every tag
+and record, the filter and ``IRQ_STATUS.PPS`` follow ``T`` and never
+``PPS_DELAY``.
+
+The chip keeps ``O`` in a register of its own, which takes the time
+scale's increment, steps and slews in the same cycles as ``T``. A
+``PPS_DELAY`` write performed in core cycle ``w`` is read back from cycle
+``w + 1`` and moves ``O`` from cycle ``w + 2``, so ``O(n)`` is ``T(n)``
+plus the ``PPS_DELAY`` of cycle ``n - 1``. In each cycle ``n`` the chip
+compares the seconds ``O[63:32]`` with those of cycle ``n - 1``. The cycle
+rules are:
+
+.. table:: Output rules
+
+   ==========================  ==================================================
+   Output                      Rule
+   ==========================  ==================================================
+   Pulse state, cycle n + 1    Set when ``O[63:32]`` differs from cycle n - 1,
+                               else cleared when ``O[31:0]`` >= ``PPS_WIDTH``,
+                               else held
+   ``pps_out``, cycle n + 1    Pulse state of cycle n and ``CTRL.PPS_EN``
+   ``tp_out``, cycle n + 1     Bit ``TP_CTRL`` of ``O(n)`` and ``CTRL.TP_EN``
+   ==========================  ==================================================
+
+``pps_out`` therefore rises two core cycles after the change of the output
+time's seconds, within the three cycles allowed, and stays high while the
+output fraction is below ``PPS_WIDTH``. ``tp_out`` is a square wave of
+2\ :sup:`31-TP_CTRL` Hz for ``TP_CTRL`` up to 31 (bit 32 is the least
+significant bit of the seconds). Both outputs are registered and low while
+their enables are 0. With ``PPS_DELAY`` at 0 both outputs are those of
+release 1.1, cycle for cycle.
+
+A ``PPS_DELAY`` write moves ``O`` two core cycles after the write, and a
+host step moves ``T`` and ``O`` in the cycle given in section 7.2. The
+rules above then decide the outcome. The table lists the cases.
+
+.. table:: Moves of the output time
+
+   ================================================  ================================================
+   Move of ``O``                                     Outcome
+   ================================================  ================================================
+   Forward, across a second boundary                 A pulse starts at once. The pulse of that
+                                                     second is made early and is not made again.
+   Backward, across a second boundary                A pulse starts at once and ends in the next
+                                                     cycle when the new fraction is at least
+                                                     ``PPS_WIDTH``. The pulse of the second that is
+                                                     passed again is repeated when ``O`` reaches it.
+   Within one second, pulse high                     The pulse ends at once if the new fraction is
+                                                     at least ``PPS_WIDTH``, else it ends when
+                                                     ``O`` reaches ``PPS_WIDTH``, earlier or later
+                                                     than without the move.
+   Within one second, pulse low                      No pulse, also when the new fraction is below
+                                                     ``PPS_WIDTH``
+   Across a boundary in the cycle of a rollover      One pulse. The seconds of ``O`` are compared
+                                                     cycle by cycle, so a rollover and a move never
+                                                     make two.
+   ================================================  ================================================
+
+A change of ``PPS_DELAY`` may move ``O`` by up to one second less one LSB,
+so a single write crosses at most one boundary. A host step moves ``T``
+and ``O`` alike. With ``PPS_DELAY`` not 0, a step can change the seconds
+of one and not of the other, and ``IRQ_STATUS.PPS`` then follows ``T``
+while ``pps_out`` follows ``O``. Near time zero a negative ``PPS_DELAY``
+makes ``O`` wrap to the largest seconds value, and the write makes a
+pulse like any other backward move.
 
 8 Memory BIST
 =============

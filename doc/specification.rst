@@ -418,9 +418,28 @@ trim in units of 2\ :sup:`-40`. The nominal increment is 36.55 LSB of the
 time scale, so the 32 hidden bits give a trim step of 6.4e-12 of the rate,
 where a 64-bit increment alone could only choose 1.51% slow or 1.22% fast.
 
-``pps_out`` is set within three cycles of a change of ``A[95:64]`` and
-cleared when ``A[63:32]`` is at least ``PPS_WIDTH``. An assertion in the
-time scale holds the three cycles.
+Release 1.1 sets ``pps_out`` within three cycles of a change of
+``A[95:64]`` and clears it when ``A[63:32]`` is at least ``PPS_WIDTH``.
+Release 1.2 (section 13) drives both outputs from the output time ``O``,
+which is ``A[95:32] + sext(PPS_DELAY)`` kept in a 64-bit register of its
+own. It takes the accumulator's addend and the carry into ``A[32]`` in the
+same cycle as ``A``, and a ``PPS_DELAY`` write adds the change of the value
+one cycle after the register takes it:
+
+.. code-block:: text
+
+   move'     = write ? sext33(wdata) - sext33(PPS_DELAY) : 0
+   O'        = O + addend[95:32] + carry32 + sext64(move)
+   change    = O[63:32] != O_last                 (O_last: O[63:32] of the last cycle)
+   pulse'    = change ? 1 : (O[31:0] >= PPS_WIDTH) ? 0 : pulse
+   pps_out'  = PPS_EN & pulse
+   tp_out'   = TP_EN & O[TP_CTRL]
+
+``O`` is a register, so ``pps_out`` rises two cycles after a change of
+``O[63:32]`` and ``tp_out`` one cycle after a change of its bit, as in
+release 1.1, and no adder lies on the output paths. With ``PPS_DELAY`` at
+0, ``O`` equals ``A[95:32]`` in every cycle. An assertion in the time scale
+holds the latency.
 
 7.2 Measurements
 ----------------
@@ -657,3 +676,78 @@ At a dump interval of 1 ms for all 48 channels the ring fills at 288 words a
 millisecond and holds 1.78 ms. Draining it and writing two NCO words a
 channel takes about 14 Mbit/s, 70% of a 20 MHz SPI, so the dump interval
 is set per channel from 1 to 20 code epochs.
+
+13 Engineering change 1
+=======================
+
+Release 1.2 adds ``PPS_DELAY`` and the revision field of ``CONFIG``
+(Interface Specification, sections 4 and 7.5) as a functional change on
+the routed database of release 1.1. The sources of release 1.1 stay as
+they are, so that ``make`` still rebuilds and signs off its database. The
+change is two patches in ``eco/``: the RTL patch, and the bench and model
+patch, which make applies to a copy of the sources under
+``build/volans_eco1/src``.
+
+13.1 Change
+-----------
+
+The RTL patch touches three files. The package gains ``ADDR_PPS_DELAY``.
+The register file decodes 0x0029 as a time-scale address and reads
+revision 1 in ``CONFIG[23:16]``. The time scale gains the ``PPS_DELAY``
+register, the output-time accumulator of section 7.1, the seconds of the
+last cycle and the output rules. The synthesized patch has 161 new
+registers (``pps_delay``, ``out_move``, ``out_time`` and
+``out_seconds_last``) and changes the data input of 48: ``pps_level`` and
+``tp_out`` in the time scale, and ``state``, ``unit_sel`` and ``hb_rdata``
+in the register file.
+
+13.2 Stage
+----------
+
+The change is one scripted stage on the final database of release 1.1,
+run in the flow's environment with the routing settings:
+
+1. The patched RTL is synthesized with the release's script and settings.
+2. The equivalence tool compares the two synthesized netlists register by
+   register and names each data input that differs. Registers that read
+   an added register are taken as changed too, since the tool cannot pair
+   them.
+3. The fan-in cones of the added and changed registers are copied from the
+   new netlist into the database, down to registers, pads and macros,
+   which keep their names. Each changed register's data pin moves to its
+   new cone, and gates that then drive nothing are removed.
+4. The new registers take the scan twins of the swap. Each joins the clock
+   tree of its unit at the depth of its neighbours' leaves: new leaf
+   buffers of the tree's own cell hang on the nearest net of the leaf
+   parents' depth that has room under the fanout limit of 8, and a branch
+   buffer one level up serves where no such net lies within 250 um. Half
+   of the new registers enter each chain of their clock group, after the
+   nearest flop of the same branch, so no lockup latch is needed.
+5. Every cell of release 1.1 is locked. The new cells are placed globally
+   among them and legalized, and the nets that gained or lost a pin are
+   routed again, first globally and then in detail, with antenna repair.
+6. Timing repair may change new cells and the touched nets alone.
+7. Fill cells, the final report, the GDS, the seal ring and metal fill
+   follow as in release 1.1.
+
+13.3 Frozen items and goals
+---------------------------
+
+The sign-off configuration ``volans_eco1`` includes the same limits and
+compares the final layout with the final DEF of release 1.1 in its
+``[frozen]`` table: outline, pins, pin order, ports, placement and clock
+tree. Cells that the change removes are listed under ``except`` by name,
+and so are the new registers and clock buffers. Its own goals, set from
+the synthesized patch before the first run of the stage, are these:
+
+.. table:: Goals of the change
+
+   ==================  =======  ===============================================
+   Figure              Goal     Derivation
+   ==================  =======  ===============================================
+   ``cells_moved``     0        Every cell of release 1.1 is locked
+   ``cells_added``     4,000    3,156 cone cells and registers, 21 clock
+                                buffers and room for repair buffers
+   ``nets_rerouted``   6,000    1,818 touched nets, with the neighbours that
+                                the router moves
+   ==================  =======  ===============================================
