@@ -42,6 +42,11 @@ SDC_MISS_MESSAGES := STA-03(49|51|54|61|63|66)|STA-047[0-9]
 # usage: $(call check_sdc_log,LOG..); stops the build on such a message
 check_sdc_log = ! grep -E -H '$(SDC_MISS_MESSAGES)' $(1)
 
+# Repair in a functional change: the router's repair moves placed cells to
+# shorten wires and off sagging rails unless told not to, and the change
+# must leave every cell of the start database in place
+ECO_REPAIR_ARGS := -skip_cell_moves -skip_placing_again
+
 # Layouts pass to the open tools as DEF, as the router's database is its own
 OPENROAD     := openroad
 PICTURE_CMD   = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -threads $(THREADS) -exit
@@ -95,3 +100,24 @@ log_file: 'eqcheck.log'
 endef
 space := $(subst ,, )
 comma := ,
+
+# The two synthesized netlists of a functional change, register by register:
+# the report's failing points name the registers whose data input changed.
+# Registers are paired by name, so x of either netlist is not let off.
+define ECO_DIFF_JOB
+input_paths:
+  - ['inputs/old.v', 'inputs/ref.v.boxes', 'inputs/pad_models.v']
+  - ['inputs/new.v', 'inputs/ref.v.boxes', 'inputs/pad_models.v']
+verilog_design1_top: 'volans_chip'
+verilog_design2_top: 'volans_chip'
+liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]
+registers: paired
+coarse_cells: true
+control_rule: off
+clock: ['clk_core', 'smp_clk', 'spi_sclk', 'scan_clk0', 'scan_clk1', 'scan_clk2', 'scan_clk3']
+constants: {scan_en: 0}
+threads: $(THREADS)
+budget_wall_s: 1800
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+endef
