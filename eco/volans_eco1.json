@@ -94,7 +94,7 @@
     "timescale": "1ns/1ps",
     "inc": [],
     "data": [],
-    "seconds": 36,
+    "seconds": 39,
     "files": [
       "build/volans_eco1/src/model/volans_model_pkg.sv",
       "build/volans_eco1/src/tb/volans_check_pkg.sv",
@@ -114,7 +114,8 @@
       "+test=bist",
       "+test=overflow",
       "+test=overrun",
-      "+test=filter"
+      "+test=filter",
+      "+test=pps_delay"
     ]
   },
   "flow": {
