@@ -577,8 +577,9 @@ starts from zero when ``rst_n`` is released.
 -------------
 
 Writing ``TS_STEP_GO`` adds the signed 64-bit value in ``TS_STEP_SEC`` and
-``TS_STEP_FRAC`` to the time scale in the core cycle in which the write is
-performed, in addition to that cycle's increment. Any block whose start tag
+``TS_STEP_FRAC`` to the time scale, in addition to that cycle's increment,
+in the update at the end of the second core cycle after the write, so the
+stepped value is read from the third. Any block whose start tag
 lies before the step and whose next start tag lies after it is marked
 stepped, and every record formed from that block has its tag flagged
 invalid. The step also clears the filter's measurement queue and the
@@ -663,7 +664,8 @@ their enables are 0. With ``PPS_DELAY`` at 0 both outputs are those of
 release 1.1, cycle for cycle.
 
 A ``PPS_DELAY`` write moves ``O`` two core cycles after the write, and a
-host step moves ``T`` and ``O`` in the cycle given in section 7.2. The
+host step moves ``T`` and ``O`` three core cycles after its write (section
+7.2), one cycle after a ``PPS_DELAY`` write of the same cycle would. The
 rules above then decide the outcome. The table lists the cases.
 
 .. table:: Moves of the output time
@@ -671,12 +673,17 @@ rules above then decide the outcome. The table lists the cases.
    ================================================  ================================================
    Move of ``O``                                     Outcome
    ================================================  ================================================
-   Forward, across a second boundary                 A pulse starts at once. The pulse of that
+   Forward, across a second boundary, pulse low      A pulse starts at once. The pulse of that
                                                      second is made early and is not made again.
-   Backward, across a second boundary                A pulse starts at once and ends in the next
-                                                     cycle when the new fraction is at least
-                                                     ``PPS_WIDTH``. The pulse of the second that is
-                                                     passed again is repeated when ``O`` reaches it.
+   Forward, across a second boundary, pulse high     No new rise: the pulse goes on and ends when
+                                                     ``O`` reaches ``PPS_WIDTH`` in the new second,
+                                                     so the two seconds share one pulse.
+   Backward, across a second boundary                A pulse starts at once, or goes on if it is
+                                                     high. It ends in the next cycle when the new
+                                                     fraction is at least ``PPS_WIDTH``, else when
+                                                     ``O`` reaches ``PPS_WIDTH``. The pulse of the
+                                                     second that is passed again is repeated when
+                                                     ``O`` reaches it.
    Within one second, pulse high                     The pulse ends at once if the new fraction is
                                                      at least ``PPS_WIDTH``, else it ends when
                                                      ``O`` reaches ``PPS_WIDTH``, earlier or later
@@ -688,8 +695,12 @@ rules above then decide the outcome. The table lists the cases.
                                                      make two.
    ================================================  ================================================
 
-A change of ``PPS_DELAY`` may move ``O`` by up to one second less one LSB,
-so a single write crosses at most one boundary. A host step moves ``T``
+A change of ``PPS_DELAY`` may move ``O`` by up to one second less one LSB.
+Added to the increment of the same cycle (about 37 LSB), a move of nearly
+a second that lands within one increment of a boundary can cross two
+boundaries in one cycle. One pulse is then made, and the second between
+them has none (a skipped pulse). A host step of more than a second skips
+pulses in the same way. A host step moves ``T``
 and ``O`` alike. With ``PPS_DELAY`` not 0, a step can change the seconds
 of one and not of the other, and ``IRQ_STATUS.PPS`` then follows ``T``
 while ``pps_out`` follows ``O``. Near time zero a negative ``PPS_DELAY``

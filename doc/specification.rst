@@ -610,7 +610,7 @@ SPI slave, register file, BIST and clock control in group 3. Every flop
 shifts on the phase of the group whose clock mux drives it. The groups do
 not hold equal numbers of flops at unit granularity (group 2 has about a
 third more than group 3), so three whole units shift in a neighbouring
-group's chains: the time scale in group 3's, the filter's measurement queue
+group's chains: the time scale in group 3's (release 1.1), the filter's measurement queue
 in group 1's and the measurement unit's tag corrector in group 0's. This
 keeps every chain within 10% of the longest. A chain that crosses from one
 clock branch to another, including each such unit's entry and exit, gets a
@@ -722,7 +722,10 @@ run in the flow's environment with the routing settings:
    parents' depth that has room under the fanout limit of 8, and a branch
    buffer one level up serves where no such net lies within 250 um. Half
    of the new registers enter each chain of their clock group, after the
-   nearest flop of the same branch, so no lockup latch is needed.
+   nearest flop of the same branch, so no lockup latch is needed. The new
+   time-scale registers of release 1.2 therefore shift in group 2's chains
+   (chains 4 and 5), while the time scale's other registers stay in group
+   3's.
 5. Every cell of release 1.1 is locked. The new cells are placed globally
    among them and legalized, and the nets that gained or lost a pin are
    routed again, first globally and then in detail, with antenna repair.
@@ -746,7 +749,7 @@ the synthesized patch before the first run of the stage, are these:
    Figure              Goal     Derivation
    ==================  =======  ===============================================
    ``cells_moved``     0        Every cell of release 1.1 is locked
-   ``cells_added``     4,000    3,156 cone cells and registers, 21 clock
+   ``cells_added``     4,000    3,156 cone cells and registers, 23 clock
                                 buffers and room for repair buffers
    ``nets_rerouted``   6,000    1,818 touched nets, with the neighbours that
                                 the router moves

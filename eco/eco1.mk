@@ -10,7 +10,7 @@ ECO_RESULTS  := $(ECO_WORK)/results/ihp-sg13g2/volans/base
 ECO_LOGS     := $(ECO_WORK)/logs/ihp-sg13g2/volans/base
 ECO_REPORTS  := $(ECO)/reports
 ECO_STAMPS   := $(ECO)/stamps
-ECO_PATCHES  := $(wildcard eco/volans_eco1_rtl.patch eco/volans_eco1_bench.patch)
+ECO_PATCHES  := eco/volans_eco1_rtl.patch eco/volans_eco1_bench.patch
 ECO_DESIGN   := eco/volans_eco1.json
 ECO_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))' 2>/dev/null)
 ifeq ($(strip $(ECO_RTL)),)

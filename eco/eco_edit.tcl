@@ -11,6 +11,7 @@ set ::eco_db     [ord::get_db]
 set ::eco_gates  {}
 set ::eco_flops  {}
 set ::eco_clock_sibling [dict create]
+set ::eco_clock_branches {}
 set ::eco_touched [dict create]
 array unset ::eco_alias
 

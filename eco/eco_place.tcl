@@ -414,7 +414,7 @@ proc eco_report {start_cells start_nets removed clock_buffers path} {
     puts $file [format "cells_resized   %d" $resized]
     puts $file [format "cells_moved     %d" $moved]
     puts $file [format "added_area_um2  %.1f" [expr {$added_area / double($dbu * $dbu)}]]
-    puts $file [format "clock_buffers   %d" [llength $clock_buffers]]
+    puts $file [format "clock_buffers   %d" [expr {[llength $clock_buffers] + [llength $::eco_clock_branches]}]]
     puts $file [format "nets_touched    %d" [dict size $::eco_touched]]
     foreach name [lsort $removed] {
         puts $file "removed $name"
