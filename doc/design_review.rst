@@ -12,6 +12,9 @@ The plan was reviewed before design work by reviewers who had no part in
 it and worked from the requirements and the plan alone. A second reading
 of the plan and the requirements added cases R12 to R17, and a review of
 the signed-off constraints, floorplan and run records added R18 to R21.
+Functional change 1 (``PPS_DELAY``, Design Specification section 13) was
+reviewed on its specification text, RTL patch and stage before its sign-off
+runs, which added R22 to R26.
 Each row gives the
 failing case, its severity, the fix now in the specification, and the
 bench run (``test=NAME``) or layout run that covers it. Bench runs are
@@ -209,3 +212,54 @@ The table lists every finding and where it stands.
        clocks aligned, and delay cells behind the early scan clocks' pads
        align the four groups after the clock tree is built.
      - ``clock_skew`` in ``func`` and ``capture`` (run R010)
+   * - R22
+     - The change's bench was release 1.1's: no run wrote 0x0029, and the
+       stage took its patches by wildcard, so the missing bench patch was
+       skipped. ``test=workload`` and ``test=spi`` failed on ``CONFIG``
+       0x00013008, and a mutant with the operands of ``out_move`` swapped
+       passed.
+     - Serious
+     - The bench and model patch adds ``test=pps_delay``, which times both
+       outputs cycle by cycle against the model's output time, and the two
+       patches are named outright, so a missing one stops the build.
+     - ``make eco-function`` (twelve runs); sign-off ``mutants`` of
+       ``volans_eco1``
+   * - R23
+     - The goal ``nets_rerouted`` of at most 6,000 was derived from the
+       1,818 nets whose wires the first step destroys. The stage touches
+       5,252 nets, mostly the copied read mux of the register file, and the
+       router moves about 2,700 neighbours: 7,947 at sign-off.
+     - Minor
+     - None in this change: the goal was set before the first sign-off run
+       of the change and stays. The miss is listed in ``signoff/pending``
+       with its cause. A smaller patch needs cut points inside the read mux
+       that both netlists share, which the synthesized netlists do not name.
+     - Sign-off ``goals`` of ``volans_eco1``
+   * - R24
+     - The moves table did not give a move across a second boundary with
+       the pulse high. From ``PPS_DELAY`` 0x80000000 to 0x7FFFFFFF at an
+       output fraction of 0.05 s, two seconds share one pulse with no new
+       rise; the reverse write leaves the pulse running to ``PPS_WIDTH``.
+       A move of nearly a second that lands within one increment of a
+       boundary crosses two boundaries and skips a pulse.
+     - Minor
+     - Rows for both moves with the pulse high, and the skipped pulse, in
+       section 7.5 of the Interface Specification. The RTL already behaves
+       so.
+     - ``test=pps_delay`` (writes during pulses, the model's rules)
+   * - R25
+     - Section 10 placed the whole time scale in group 3's chains and
+       section 13 counted 21 clock buffers, while the new registers enter
+       chains 4 and 5 and the stage adds 23 clock cells (two branch
+       buffers), which its figure left out.
+     - Minor
+     - Both sections corrected, and the stage counts the branch buffers.
+     - ``chain_balance`` and the figures of the change's stage
+   * - R26
+     - Release 1.1's ``ci`` and ``signoff`` targets now fail whenever the
+       change fails, although 1.1's sources are unchanged.
+     - Minor
+     - None: ``make signoff`` is asked to build and sign off both, and CI
+       to run the change's ``lock``, ``design`` and ``bench``. Each part
+       still runs when another fails, and the log names the failing one.
+     - ``make ci``, ``make signoff``

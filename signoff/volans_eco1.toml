@@ -53,141 +53,6 @@ name = "capture"
 sdc  = ["constraints/volans_capture.sdc"]
 
 # ------------------------------------------------------------------------------
-# Mutants
-# ------------------------------------------------------------------------------
-
-# The draw falls on the two units that the change touches: every other unit
-# is the frozen RTL of release 1.1, whose own sign-off draws its mutants
-
-[[mutants.keep]]
-module = "volans_async_fifo"
-reason = "frozen at release 1.1"
-
-[[mutants.keep]]
-module = "volans_block_divider"
-reason = "frozen at release 1.1"
-
-[[mutants.keep]]
-module = "volans_chip"
-reason = "frozen at release 1.1"
-
-[[mutants.keep]]
-module = "volans_clkrst"
-reason = "frozen at release 1.1"
-
-[[mutants.keep]]
-module = "volans_clock_filter"
-reason = "frozen at release 1.1"
-
-[[mutants.keep]]
-module = "volans_clock_gate"
-reason = "frozen at release 1.1"
-
-[[mutants.keep]]
-module = "volans_clock_mux"
-reason = "frozen at release 1.1"
-
-[[mutants.keep]]
-module = "volans_code_generator"
-reason = "frozen at release 1.1"
-
-[[mutants.keep]]
-module = "volans_core"
-reason = "frozen at release 1.1"
-
-[[mutants.keep]]
-module = "volans_divider"
-reason = "frozen at release 1.1"
-
-[[mutants.keep]]
-module = "volans_filter_engine"
-reason = "frozen at release 1.1"
-
-[[mutants.keep]]
-module = "volans_lane"
-reason = "frozen at release 1.1"
-
-[[mutants.keep]]
-module = "volans_lane_accumulators"
-reason = "frozen at release 1.1"
-
-[[mutants.keep]]
-module = "volans_lane_record"
-reason = "frozen at release 1.1"
-
-[[mutants.keep]]
-module = "volans_lane_swap"
-reason = "frozen at release 1.1"
-
-[[mutants.keep]]
-module = "volans_mbist"
-reason = "frozen at release 1.1"
-
-[[mutants.keep]]
-module = "volans_measure"
-reason = "frozen at release 1.1"
-
-[[mutants.keep]]
-module = "volans_measurement_queue"
-reason = "frozen at release 1.1"
-
-[[mutants.keep]]
-module = "volans_multiplier"
-reason = "frozen at release 1.1"
-
-[[mutants.keep]]
-module = "volans_record_arbiter"
-reason = "frozen at release 1.1"
-
-[[mutants.keep]]
-module = "volans_reset_mux"
-reason = "frozen at release 1.1"
-
-[[mutants.keep]]
-module = "volans_reset_sync"
-reason = "frozen at release 1.1"
-
-[[mutants.keep]]
-module = "volans_sample_buffer"
-reason = "frozen at release 1.1"
-
-[[mutants.keep]]
-module = "volans_sample_frontend"
-reason = "frozen at release 1.1"
-
-[[mutants.keep]]
-module = "volans_spi_slave"
-reason = "frozen at release 1.1"
-
-[[mutants.keep]]
-module = "volans_sram_256x32"
-reason = "frozen at release 1.1"
-
-[[mutants.keep]]
-module = "volans_sram_512x32"
-reason = "frozen at release 1.1"
-
-[[mutants.keep]]
-module = "volans_sram_512x64"
-reason = "frozen at release 1.1"
-
-[[mutants.keep]]
-module = "volans_sram_64x64"
-reason = "frozen at release 1.1"
-
-[[mutants.keep]]
-module = "volans_sram_check"
-reason = "frozen at release 1.1"
-
-[[mutants.keep]]
-module = "volans_sync"
-reason = "frozen at release 1.1"
-
-[[mutants.keep]]
-module = "volans_tag_corrector"
-reason = "frozen at release 1.1"
-
-# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 
