@@ -18,7 +18,28 @@ hand-off views, pads, supplies and test protocol in
 
 ## Status
 
-The chip is released as 1.1 (tag `v1.1`, commit 252f539). Its layout is the
+Release 1.2 (functional change 1: `PPS_DELAY`, the output time and
+revision 1 in `CONFIG`) is built but not signed off. It is a scripted
+stage on the final database of release 1.1 (`make eco-final`, Design
+Specification section 13), with the RTL and bench changes as patches in
+`eco/` and its own sign-off configuration `signoff/volans_eco1.toml`. On
+the release build of R015 (commit 560dad9 and its parents), the stage added
+3,432 cells and removed 1,456, moved and resized none, and the change's
+sign-off checks `frozen`, `placement`, `routing`, `antenna`, `slack` and
+`electrical` passed (setup +0.285 ns, hold +0.097 ns); `goals` fails on
+`nets_rerouted` (7,947 against the goal of 6,000, listed in
+`signoff/pending`). The change's `lock`, `design` and `bench` pass (twelve
+runs, 1PPS latency 2 cycles from the output time's rollover), the chains
+stay within 7.7%, the shift simulation flushes 8 of 8 chains, and the
+capture simulation has 128 mismatches on the sample buffers' read
+registers (listed). The views give shift IR drop 1.91% and func setup
++0.575 ns. Not run on the change yet: the whole sign-off (`equiv`,
+`gatesim`, `crossings`, `drc`, `lvs`, `ir`, `power`, `coverage`,
+`mutants`), the own skew, insertion, hold-buffer, shift-IR, reset and BIST
+checks, `--record` and `--release`.
+
+Release 1.1 (commit 252f539) is signed off. A clone shows no release tag,
+so releases are named by commit. Its layout is the
 new one of runs R013 and R015: the sample buffers stand turned at the west
 of the central band, each lane's macro takes the slot that faces its logic,
 the global route ends with no gcell edge over capacity, and the detailed
