@@ -45,7 +45,8 @@ module volans_scan_capture_ref_tb;
     .scan_out  (scan_out)
   );
 
-  // deposit_state, release_state and sample_state, one line for each flop
+  // hide_memories, and deposit_state, release_state and sample_state, one
+  // line for each flop
   `include "scan_capture_flops.svh"
 
   // Pulses at the shift timing, each group at its own offset
@@ -78,6 +79,7 @@ module volans_scan_capture_ref_tb;
         || !$value$plusargs("loads=%s", loads) || groups.len() != patterns) begin
       $fatal(1, "give +patterns, +groups and +loads");
     end
+    hide_memories();
     #1;
     for (int pattern = 0; pattern < patterns; pattern++) begin
       int group;
