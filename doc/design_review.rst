@@ -14,7 +14,8 @@ of the plan and the requirements added cases R12 to R17, and a review of
 the signed-off constraints, floorplan and run records added R18 to R21.
 Functional change 1 (``PPS_DELAY``, Design Specification section 13) was
 reviewed on its specification text, RTL patch and stage before its sign-off
-runs, which added R22 to R26.
+runs, which added R22 to R26, and the change's first runs on a rebuilt
+release 1.1 added R27 and R28.
 Each row gives the
 failing case, its severity, the fix now in the specification, and the
 bench run (``test=NAME``) or layout run that covers it. Bench runs are
@@ -230,10 +231,10 @@ The table lists every finding and where it stands.
        5,252 nets, mostly the copied read mux of the register file, and the
        router moves about 2,700 neighbours: 7,947 at sign-off.
      - Minor
-     - None in this change: the goal was set before the first sign-off run
-       of the change and stays. The miss is listed in ``signoff/pending``
-       with its cause. A smaller patch needs cut points inside the read mux
-       that both netlists share, which the synthesized netlists do not name.
+     - The goal stays. The stage takes from the database every net of a
+       new cone that a net of release 1.1 already computes, proven equal by
+       a SAT solver (Design Specification, section 13.2), and the output
+       time became one adder instead of its own accumulator (R27).
      - Sign-off ``goals`` of ``volans_eco1``
    * - R24
      - The moves table did not give a move across a second boundary with
@@ -263,3 +264,43 @@ The table lists every finding and where it stands.
        to run the change's ``lock``, ``design`` and ``bench``. Each part
        still runs when another fails, and the log names the failing one.
      - ``make ci``, ``make signoff``
+   * - R27
+     - The output time kept as an accumulator of its own cost 161
+       registers and about 980 gates (a 64-bit four-input adder and a
+       33-bit subtractor), the largest share of the patch, and with the
+       copied read mux the stage rerouted 7,947 nets against the goal of
+       6,000. Taking proven-equal nets from the database brought it to
+       5,713, but the worst func path then ran from a reused inverter
+       behind old buffers through the 33-bit subtractor (+0.005 ns at the
+       slow corner); copying inverters and buffers gave +0.629 ns and 5,992
+       nets (run R019).
+     - Serious
+     - ``O`` is formed in each cycle from the registered time scale and
+       ``PPS_DELAY``: a 32-bit adder of the fractions, whose carry and the
+       sign select the seconds, one more or one less (a 64-bit ripple sum
+       left the pulse state +0.029 ns at the slow corner). The patch adds
+       64 registers. A ``PPS_DELAY`` write now moves ``O`` one cycle after
+       the write instead of two (Interface Specification, section 7.5);
+       the output rules and the 1PPS latency are unchanged. Nets driven by
+       an inverter or a buffer are copied, not taken from the database.
+     - ``test=pps_delay`` (writes land six cycles after their last SCLK
+       rise, 1PPS two cycles after the output time's rollover); sign-off
+       ``goals`` and ``slack`` of ``volans_eco1`` (runs R019 and R020)
+   * - R28
+     - The memories' BIST port is not held in test mode: ``macro_bist_men``
+       and ``macro_bist_en`` follow scan flops, so shifting reads and
+       writes the memories, from unknown contents after power-up. The
+       capture simulation's reference loads its state without shifting
+       and read other memory data: 128 mismatches on the sample buffers'
+       read registers after the change's new flops moved the chain
+       positions. Release 1.1's patterns read no such word and passed.
+     - Minor
+     - The reference reads the memories as unknown, as test generation
+       takes them, so the registers that read them are not compared
+       (128 bits of pattern 4 on the change's layout; the other patterns
+       had them unknown already). The design keeps the open port: closing
+       it changes a memory pin of every wrapper and is left to a later
+       revision. Shifting may therefore also access the memories; whether
+       the shift IR check's activity covers those accesses was not
+       examined.
+     - ``scan_capture_sim`` on both final layouts

@@ -635,11 +635,12 @@ out. The range is plus or minus half a second. The time scale, every tag
 and record, the filter and ``IRQ_STATUS.PPS`` follow ``T`` and never
 ``PPS_DELAY``.
 
-The chip keeps ``O`` in a register of its own, which takes the time
-scale's increment, steps and slews in the same cycles as ``T``. A
-``PPS_DELAY`` write performed in core cycle ``w`` is read back from cycle
-``w + 1`` and moves ``O`` from cycle ``w + 2``, so ``O(n)`` is ``T(n)``
-plus the ``PPS_DELAY`` of cycle ``n - 1``. In each cycle ``n`` the chip
+The chip forms ``O`` in each core cycle from the time scale and the
+``PPS_DELAY`` register of that cycle, so it takes the time scale's
+increment, steps and slews in the same cycles as ``T``. A ``PPS_DELAY``
+write performed in core cycle ``w`` is read back from cycle ``w + 1`` and
+moves ``O`` from the same cycle, so ``O(n)`` is ``T(n)`` plus the
+``PPS_DELAY`` of cycle ``n``. In each cycle ``n`` the chip
 compares the seconds ``O[63:32]`` with those of cycle ``n - 1``. The cycle
 rules are:
 
@@ -663,9 +664,9 @@ significant bit of the seconds). Both outputs are registered and low while
 their enables are 0. With ``PPS_DELAY`` at 0 both outputs are those of
 release 1.1, cycle for cycle.
 
-A ``PPS_DELAY`` write moves ``O`` two core cycles after the write, and a
+A ``PPS_DELAY`` write moves ``O`` one core cycle after the write, and a
 host step moves ``T`` and ``O`` three core cycles after its write (section
-7.2), one cycle after a ``PPS_DELAY`` write of the same cycle would. The
+7.2), two cycles after a ``PPS_DELAY`` write of the same cycle would. The
 rules above then decide the outcome. The table lists the cases.
 
 .. table:: Moves of the output time

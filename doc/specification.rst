@@ -421,25 +421,31 @@ where a 64-bit increment alone could only choose 1.51% slow or 1.22% fast.
 Release 1.1 sets ``pps_out`` within three cycles of a change of
 ``A[95:64]`` and clears it when ``A[63:32]`` is at least ``PPS_WIDTH``.
 Release 1.2 (section 13) drives both outputs from the output time ``O``,
-which is ``A[95:32] + sext(PPS_DELAY)`` kept in a 64-bit register of its
-own. It takes the accumulator's addend and the carry into ``A[32]`` in the
-same cycle as ``A``, and a ``PPS_DELAY`` write adds the change of the value
-one cycle after the register takes it:
+which is ``A[95:32] + sext(PPS_DELAY)``, formed in each cycle from the
+registered accumulator and the ``PPS_DELAY`` register. A 32-bit adder
+forms the fraction, and its carry with the sign of ``PPS_DELAY`` selects
+the seconds of the time scale, one more or one less, which are formed
+beside it, so the carry chain is 32 bits long:
 
 .. code-block:: text
 
-   move'     = write ? sext33(wdata) - sext33(PPS_DELAY) : 0
-   O'        = O + addend[95:32] + carry32 + sext64(move)
+   F         = A[63:32] + PPS_DELAY                (33 bits; F[32] the carry)
+   O[31:0]   = F[31:0]
+   O[63:32]  = F[32] & !PPS_DELAY[31] ? A[95:64] + 1
+             : !F[32] & PPS_DELAY[31] ? A[95:64] - 1
+             : A[95:64]
    change    = O[63:32] != O_last                 (O_last: O[63:32] of the last cycle)
    pulse'    = change ? 1 : (O[31:0] >= PPS_WIDTH) ? 0 : pulse
    pps_out'  = PPS_EN & pulse
    tp_out'   = TP_EN & O[TP_CTRL]
 
-``O`` is a register, so ``pps_out`` rises two cycles after a change of
-``O[63:32]`` and ``tp_out`` one cycle after a change of its bit, as in
-release 1.1, and no adder lies on the output paths. With ``PPS_DELAY`` at
-0, ``O`` equals ``A[95:32]`` in every cycle. An assertion in the time scale
-holds the latency.
+``pps_out`` rises two cycles after a change of ``O[63:32]`` and ``tp_out``
+one cycle after a change of its bit, as in release 1.1; the adder lies
+between registers, ahead of the pulse state and the output registers.
+The selection equals the 64-bit sum: the fraction's carry adds one to the
+seconds, and a negative ``PPS_DELAY`` adds all ones, that is subtracts one.
+With ``PPS_DELAY`` at 0, ``O`` equals ``A[95:32]`` in every cycle. An
+assertion in the time scale holds the latency.
 
 7.2 Measurements
 ----------------
@@ -694,10 +700,10 @@ patch, which make applies to a copy of the sources under
 The RTL patch touches three files. The package gains ``ADDR_PPS_DELAY``.
 The register file decodes 0x0029 as a time-scale address and reads
 revision 1 in ``CONFIG[23:16]``. The time scale gains the ``PPS_DELAY``
-register, the output-time accumulator of section 7.1, the seconds of the
-last cycle and the output rules. The synthesized patch has 161 new
-registers (``pps_delay``, ``out_move``, ``out_time`` and
-``out_seconds_last``) and changes the data input of 48: ``pps_level`` and
+register, the output-time adder of section 7.1, the seconds of the last
+cycle and the output rules. The synthesized patch has 64 new registers
+(``pps_delay`` and ``out_seconds_last``) and changes the data input of
+48: ``pps_level`` and
 ``tp_out`` in the time scale, and ``state``, ``unit_sel`` and ``hb_rdata``
 in the register file.
 
@@ -714,7 +720,14 @@ run in the flow's environment with the routing settings:
    them.
 3. The fan-in cones of the added and changed registers are copied from the
    new netlist into the database, down to registers, pads and macros,
-   which keep their names. Each changed register's data pin moves to its
+   which keep their names. Where a net of a new cone computes the same
+   function as a net of release 1.1 whose driver the database still
+   holds, the cone takes that net and is not copied further: a
+   bit-parallel simulation of both netlists on shared random register,
+   port and macro values proposes the pairs, and a SAT solver proves each
+   pair that the patch uses on both cones down to those shared inputs. A
+   counterexample becomes one more simulation vector, and an undecided
+   proof rejects the pair. Each changed register's data pin moves to its
    new cone, and gates that then drive nothing are removed.
 4. The new registers take the scan twins of the swap. Each joins the clock
    tree of its unit at the depth of its neighbours' leaves: new leaf
@@ -754,3 +767,7 @@ the synthesized patch before the first run of the stage, are these:
    ``nets_rerouted``   6,000    1,818 touched nets, with the neighbours that
                                 the router moves
    ==================  =======  ===============================================
+
+The goals were derived from the first form of the patch (161 registers and
+2,995 cone gates, all copied) and were kept, not raised, when the patch
+became smaller (Design Review, R23 and R27).

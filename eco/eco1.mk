@@ -80,9 +80,9 @@ $(ECO)/diff/failing.json: $(BUILD)/synth.v $(ECO)/synth.v flow/pad_models.v $(BU
 ECO_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
             $(foreach size,$(SRAM_SIZES),$(SRAM_DIR)/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
 
-$(ECO)/cones.tcl $(ECO)/cones.txt &: $(BUILD)/synth.v $(ECO)/synth.v $(ECO)/diff/failing.json eco/cone_patch.py
+$(ECO)/cones.tcl $(ECO)/cones.txt &: $(BUILD)/synth.v $(ECO)/synth.v $(ECO)/diff/failing.json $(BUILD)/final.v eco/cone_patch.py
 	python3 eco/cone_patch.py $(BUILD)/synth.v $(ECO)/synth.v $(ECO_LIBS) --failing $(ECO)/diff/failing.json \
-	    --tcl $(ECO)/cones.tcl --report $(ECO)/cones.txt | head -4
+	    --start $(BUILD)/final.v --tcl $(ECO)/cones.tcl --report $(ECO)/cones.txt | head -8
 
 # -----------------------------------------------------------------------------
 # The change on the routed database

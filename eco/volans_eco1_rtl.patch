@@ -1,6 +1,6 @@
 diff -ru a/rtl/volans_pkg.sv b/rtl/volans_pkg.sv
---- a/rtl/volans_pkg.sv
-+++ b/rtl/volans_pkg.sv
+--- a/rtl/volans_pkg.sv	2026-12-24 04:19:19.254728077 +0000
++++ b/rtl/volans_pkg.sv	2026-12-24 04:19:19.251253934 +0000
 @@ -53,6 +53,7 @@
    localparam logic [15:0] ADDR_TS_STEP_GO     = 16'h0026;
    localparam logic [15:0] ADDR_PPS_WIDTH      = 16'h0027;
@@ -10,8 +10,8 @@ diff -ru a/rtl/volans_pkg.sv b/rtl/volans_pkg.sv
    localparam logic [15:0] ADDR_FILT_Q11       = 16'h0031;
    localparam logic [15:0] ADDR_FILT_Q22       = 16'h0032;
 diff -ru a/rtl/volans_regfile.sv b/rtl/volans_regfile.sv
---- a/rtl/volans_regfile.sv
-+++ b/rtl/volans_regfile.sv
+--- a/rtl/volans_regfile.sv	2026-12-24 04:19:19.254830078 +0000
++++ b/rtl/volans_regfile.sv	2026-12-24 04:19:19.251353791 +0000
 @@ -78,6 +78,7 @@
    localparam logic [31:0] CHIP_ID  = 32'h564F_4C41;
    localparam logic [7:0]  LANES_8  = 8'(LANES);
@@ -39,8 +39,8 @@ diff -ru a/rtl/volans_regfile.sv b/rtl/volans_regfile.sv
        ADDR_STATUS:         own_rdata = {28'd0, ring_empty, lanes_busy, filt_busy, bist_busy};
        ADDR_ERROR:          own_rdata = {27'd0, error};
 diff -ru a/rtl/volans_timescale.sv b/rtl/volans_timescale.sv
---- a/rtl/volans_timescale.sv
-+++ b/rtl/volans_timescale.sv
+--- a/rtl/volans_timescale.sv	2026-12-24 04:19:19.255074676 +0000
++++ b/rtl/volans_timescale.sv	2026-12-24 04:29:51.355697804 +0000
 @@ -39,6 +39,7 @@
    logic [63:0] increment;
    logic [63:0] step;
@@ -73,39 +73,37 @@ diff -ru a/rtl/volans_timescale.sv b/rtl/volans_timescale.sv
            default:           ;
          endcase
        end
-@@ -198,33 +202,63 @@
+@@ -198,33 +202,61 @@
    // 1PPS and time pulse
    // ---------------------------------------------------------------------------
  
-+  // Both outputs follow the output time, which runs ahead of the time scale
-+  // by the signed PPS_DELAY. It is kept as an accumulator of its own that
-+  // takes the time scale's addend and carry, and a PPS_DELAY write adds the
-+  // change of the value a cycle later, so no adder lies between the
-+  // register and the outputs. Any change of its seconds, also one made by a
-+  // PPS_DELAY write or a host step, starts a pulse.
++  // Both outputs follow the output time, the time scale plus the
++  // sign-extended PPS_DELAY, taken each cycle from the registered time
++  // scale and the register itself. Any change of its seconds, also one made
++  // by a PPS_DELAY write or a host step, starts a pulse.
++  //
++  // The seconds are those of the time scale, one more where the fraction
++  // carries and PPS_DELAY is positive, or one less where it does not carry
++  // and PPS_DELAY is negative. Both neighbours are formed beside the
++  // fraction's adder, which then only selects, so the carry chain is 32
++  // bits long and not 64.
 +  logic [63:0] out_time;
-+  logic [32:0] out_move;
-+  logic        out_carry;
++  logic [32:0] out_fraction;
++  logic [31:0] out_seconds_up;
++  logic [31:0] out_seconds_down;
++  logic [31:0] out_seconds;
 +  logic [31:0] out_seconds_last;
 +  logic        out_seconds_change;
    logic        pps_level;
  
-+  assign out_carry          = lower_sum[32] ^ accumulator[32] ^ addend[32];
-+  assign out_seconds_change = out_time[63:32] != out_seconds_last;
-+
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      out_move <= 33'd0;
-+      out_time <= 64'd0;
-+    end else begin
-+      if (write && (hb_addr == ADDR_PPS_DELAY)) begin
-+        out_move <= {hb_wdata[31], hb_wdata} - {pps_delay[31], pps_delay};
-+      end else begin
-+        out_move <= 33'd0;
-+      end
-+      out_time <= out_time + addend[95:32] + {63'd0, out_carry} + {{31{out_move[32]}}, out_move};
-+    end
-+  end
++  assign out_fraction       = {1'b0, ts_now[31:0]} + {1'b0, pps_delay};
++  assign out_seconds_up     = ts_now[63:32] + 32'd1;
++  assign out_seconds_down   = ts_now[63:32] - 32'd1;
++  assign out_seconds        = (out_fraction[32] && !pps_delay[31]) ? out_seconds_up
++                            : (!out_fraction[32] && pps_delay[31]) ? out_seconds_down
++                            : ts_now[63:32];
++  assign out_time           = {out_seconds, out_fraction[31:0]};
++  assign out_seconds_change = out_seconds != out_seconds_last;
 +
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
