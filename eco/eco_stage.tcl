@@ -36,6 +36,7 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 set route_weights [list -critical_nets_percentage 0]
 
 remove_fillers
+set ::eco_route_updates 0
 global_route -start_incremental {*}$route_weights
 
 source $::env(ECO_CONE_TCL)
@@ -71,6 +72,7 @@ proc eco_hold_start {start_cells touched flag} {
 }
 
 eco_destroy_wires $::eco_touched
+puts "ECO: global route update [incr ::eco_route_updates]"
 global_route -end_incremental {*}$route_weights -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 set ::clock_tree_built 1
@@ -98,6 +100,7 @@ foreach inst [$block getInsts] {
 global_connect
 eco_legalize $start_cells
 eco_destroy_wires $::eco_touched
+puts "ECO: global route update [incr ::eco_route_updates]"
 global_route -end_incremental {*}$route_weights -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -174,6 +177,7 @@ foreach inst $held {
     $inst setPlacementStatus PLACED
 }
 eco_destroy_wires $repaired
+puts "ECO: global route update [incr ::eco_route_updates]"
 global_route -end_incremental {*}$route_weights -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_extracted.rpt
 detailed_route {*}$route_args
 
@@ -205,4 +209,5 @@ check_placement
 
 eco_report $start_cells $start_nets $removed $clock_buffers $::env(ECO_REPORT)
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
+puts "ECO: database written after $::eco_route_updates global route updates"
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -21,6 +21,7 @@ table=(
     "xprop_reset|$cases/xprop_unreset_pps.v|FAIL xprop_reset: 2 unknown"
     "mbist_sim|build/volans/synth.v $cases/mbist_stuck_bit_256x32.v|FAIL mbist_sim: BIST_STATUS 0x00080006, macro fails 0x0008 (delay-correction table)"
     "global_route|$cases/grt_overflow_left.log|FAIL global_route: 1 tracks over after the last of 4 routes"
+    "global_route|$cases/grt_eco_overflow_left.log|FAIL global_route: 1 tracks over after the last of 3 route updates of the change"
     "clock_skew|$cases/clock_stray_gate.def|FAIL clock_skew: skew 0.199 ns"
     "insertion_delay|$cases/clock_stray_gate.def|FAIL insertion_delay: insertion delay 1.191 ns"
 )
