@@ -8,8 +8,8 @@
 R011 Release 1.0
 =====================
 
-R011 is the release build of Volans-TTE 1.0, commit 87ed191 (tag
-``v1.0``). It was made in a clean clone whose ``build/`` was linked to an
+R011 is the release build of Volans-TTE 1.0, commit 87ed191 (a clone
+shows no tag for it). It was made in a clean clone whose ``build/`` was linked to an
 empty folder. Every stage was built from synthesis at commit d98d263 with
 8 threads, the clone then took commit 390a7f5 (the antenna diode on lane 7's
 ``A_BIST_ADDR[2]``), which redid the stages from detailed routing on, and

@@ -102,7 +102,8 @@ The report gives ``release: true``; ``signoff/pending`` was empty and no
 [[fault]] is listed.  Its figures equal R016's (setup +0.856 ns, hold
 +0.097 ns, power 48.15 mW, IR drop 0.64%, ``clock_skew_ns`` 0.706 ns), and
 every own and scan check passed again with the lines of section 1.
-Release 1.1 is tagged ``v1.1`` at 252f539.
+Release 1.1 is commit 252f539; a clone of the repository shows no tag
+for it.
 
 4 Shift crossings
 =================

@@ -51,7 +51,7 @@ commit 7645172 (run R016, 30 checks passed, `runs/signoff.csv` committed as
 252f539), and with `--release` at commit 252f539 (run R017), each in
 `func`, `shift` and `capture`, with `signoff/pending` empty and every own
 check and scan check passed in the same target. The layout picture above is
-R015's build. Release 1.0 (tag `v1.0`, commit 87ed191, runs R011 and R012)
+R015's build. Release 1.0 (commit 87ed191, runs R011 and R012)
 is the previous layout.
 
 Closed since release 1.0:
@@ -141,7 +141,7 @@ the release bars on that build.
 
 ## Release 1.1
 
-Release 1.1 is commit 252f539, tagged `v1.1`. The release build is a clean
+Release 1.1 is commit 252f539 (a clone shows no tag). The release build is a clean
 clone of commit beb32d6 with `build/` linked to an empty folder, which built
 every stage from synthesis with 8 threads (run R015). The later commits
 change the own clock checks, `signoff/pending`, `runs/signoff.csv`, the
@@ -153,7 +153,7 @@ all passed. The record is [runs/016-release-1.1.rst](runs/016-release-1.1.rst).
 
 ## Release 1.0
 
-Release 1.0 is commit 87ed191, tagged `v1.0`. The release build is a clean
+Release 1.0 is commit 87ed191 (a clone shows no tag). The release build is a clean
 clone with `build/` linked to an empty folder. It built every stage from
 synthesis at commit d98d263 (8 threads), took commit 390a7f5, which
 redid the stages from detailed routing on for the antenna diode, and then
