@@ -26,7 +26,10 @@ sealed and filled layout. The die is 2,541 x 2,843 um and the core
 Interface Specification, and the design is described in the Volans-TTE
 Design Specification.
 
-These notes are release 1.1. Its layout differs from release 1.0: the
+These notes are release 1.1 and, in section 9, release 1.2, which adds
+``PPS_DELAY`` as a functional change on release 1.1's routed database with
+the same outline, pads and ports. Release 1.1's layout differs from
+release 1.0: the
 sample buffers stand turned at the west of the central band and the lane
 macros in new slots (Design Specification, section 9, run R013), and the
 ring's TopMetal2 lines stand 5 um apart (run R015), with the same outline,
@@ -578,3 +581,65 @@ leaves these items open, none of which the sign-off counts.
   epoch's own sample.
 - The views give no timing report of ``capture`` or of the typical corner,
   and no estimate of the I/O supply current.
+
+9 Release 1.2
+=============
+
+Release 1.2 is release 1.1 with functional change 1 (Design Specification,
+section 13), made as a scripted stage on release 1.1's routed database. The
+die, the pads, the ports, the supply grid and every cell of release 1.1
+except the removed gates of the changed cones stand where they stood.
+
+9.1 Registers
+-------------
+
+- ``PPS_DELAY`` at 0x0029, read and write, reset 0: a signed 32-bit value
+  in units of 2\ :sup:`-32` s (about 0.233 ns), plus or minus half a second.
+  Both ``pps_out`` and ``tp_out`` follow the output time, the time scale
+  plus the sign-extended ``PPS_DELAY``; a positive value makes them leave
+  earlier by that time. The time scale, the tags, the filter and
+  ``IRQ_STATUS.PPS`` do not move. A write moves the output time one core
+  cycle after it; the outcomes of moves across a second boundary are those
+  of the Interface Specification, section 7.5.
+- ``CONFIG[23:16]`` gives the design revision: 0 in release 1.1, 1 in
+  release 1.2. Host software that finds 1 may use ``PPS_DELAY``; on
+  release 1.1 the address reads 0 and a write is ignored.
+
+With ``PPS_DELAY`` at 0 both outputs are those of release 1.1, cycle for
+cycle.
+
+9.2 Views
+---------
+
+``make eco-views`` writes the views of section 2 for the change into
+``build/volans_eco1/views/``, from ``build/volans_eco1/final.def`` and
+``final.gds``. The LEF abstract and the three Liberty models are committed
+under ``views/eco1/``. The LEF equals release 1.1's; the Liberty models
+differ in their timing arcs. The pad map is release 1.1's. The chain map
+holds the change's 64 new registers, 32 in each of chains 4 and 5 (group
+2), which are now 1,391 bits long; the chains stay 1,329 to 1,423 long, and
+the capture pattern of section 7.3 keeps its 1,424 load cycles.
+
+.. table:: Worst slack and IR drop in the change's view reports (R020's build)
+
+   =========  ===================  ==========  =========
+   Mode       Corner               Setup (ns)  Hold (ns)
+   =========  ===================  ==========  =========
+   ``func``   ``slow_1p08V_125C``  0.182       0.308
+   ``func``   ``fast_1p32V_m40C``  3.031       0.097
+   ``shift``  ``slow_1p08V_125C``  3.432       0.318
+   ``shift``  ``fast_1p32V_m40C``  4.127       0.097
+   =========  ===================  ==========  =========
+
+The functional IR drop is 0.79% (9.51 mV at 60.36 mW) and the shift IR
+drop 1.88% (22.52 mV at 170.12 mW), against 1.6% and 2%.
+
+9.3 Test
+--------
+
+The memories' BIST port is not held in test mode (Design Review, R28):
+shifting can read and write the memories, from unknown contents after
+power-up. Test generation must take the memories' read data as unknown,
+as the project's capture simulation does; the registers that read them
+then give no expected response. The same holds for release 1.1.
+

@@ -198,6 +198,36 @@ of all modes and corners.
      - 0 (router); 0 (decks)
      - 1.008
      - `016-release-1.1 <016-release-1.1.rst>`_
+   * - R018
+     - b381c5b (clean build of commit 555f27e)
+     - clean build on a new machine, whole sign-off of ``volans`` with ``--release``, SIGNOFF PASS
+     - +0.856
+     - 0.000
+     - +0.097
+     - 2 tracks first, 0 after repair
+     - 0 (router); 0 (decks)
+     - 1.008
+     - `018-release-1.2 <018-release-1.2.rst>`_
+   * - R019
+     - change 1 on R018's database (working trees of 555f27e to 90078f4)
+     - the change's stage, sign-off ``frozen``, ``goals`` and ``slack`` only
+     - +0.005 to +0.629 (func, slow)
+     - 0.000
+     - +0.097
+     - 1 track on the first update, 0 after
+     - 0 (router)
+     - see the record
+     - `018-release-1.2 <018-release-1.2.rst>`_
+   * - R020
+     - change 1 on R018's database (commit 0f5219c)
+     - whole sign-off of ``volans_eco1`` with ``--record``, SIGNOFF PASS
+     - +0.183 (func, slow)
+     - 0.000
+     - +0.097
+     - 1 track on the first update, 0 after
+     - 0 (router); 0 (decks)
+     - 1.018 (the patched RTL synthesized)
+     - `018-release-1.2 <018-release-1.2.rst>`_
 
 Cell area is the synthesized standard-cell area, without macros (0.833 mm2)
 and pads (1.037 mm2), and before the scan swap, which adds 0.156 mm2.

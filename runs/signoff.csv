@@ -14,3 +14,18 @@ volans,setup_slack_ns,0.856079
 volans,synth_cells,61177
 volans,timed_endpoints,86036
 volans,wire_length_um,5.70189e+06
+volans_eco1,bench_block_cycles,24778
+volans_eco1,bench_channels,48
+volans_eco1,cell_area_um2,1.29346e+06
+volans_eco1,core_area_um2,3.78302e+06
+volans_eco1,die_area_um2,7.22406e+06
+volans_eco1,excepted_endpoints,4047
+volans_eco1,exceptions,31
+volans_eco1,hold_slack_ns,0.097046
+volans_eco1,max_delays_ns,47.02
+volans_eco1,period_ns,8.51
+volans_eco1,power_mw,48.6618
+volans_eco1,setup_slack_ns,0.182944
+volans_eco1,synth_cells,61909
+volans_eco1,timed_endpoints,86548
+volans_eco1,wire_length_um,5.7723e+06
