@@ -143,6 +143,12 @@ eco-views: eco-final
 eco-function: eco-source
 	signoff run signoff/volans_eco1.toml -j $(THREADS) --out build/signoff-eco1-ci --only lock,design,bench
 
+# Mutant draw on the units that the change touches (the sign-off's own draw
+# falls over every unit)
+.PHONY: eco-mutants
+eco-mutants: eco-source
+	signoff run signoff/volans_eco1_draw.toml -j $(THREADS) --out build/signoff-eco1-draw --only mutants
+
 ECO_SCAN_VARS := SCAN_MAP=$(ECO)/chain_map.txt SCAN_NETLIST=$(ECO)/final.v SCAN_REFERENCE=$(ECO)/scan_reference.v
 
 $(ECO)/scan_reference.v: $(ECO)/final.v eco/scan_reference.py

@@ -1,12 +1,10 @@
-diff --git a/model/volans_model_pkg.sv b/model/volans_model_pkg.sv
-index 8c8c680..52c2149 100644
+diff -ru a/model/volans_model_pkg.sv b/model/volans_model_pkg.sv
 --- a/model/volans_model_pkg.sv
 +++ b/model/volans_model_pkg.sv
-@@ -404,6 +404,53 @@ package volans_model_pkg;
-     return longint'(numerator / 128'(increment));
+@@ -405,6 +405,53 @@
    endfunction
  
-+  // ===========================================================================
+   // ===========================================================================
 +  // 1PPS and time pulse
 +  // ===========================================================================
 +
@@ -53,14 +51,14 @@ index 8c8c680..52c2149 100644
 +    return next;
 +  endfunction
 +
-   // ===========================================================================
++  // ===========================================================================
    // Clock filter
    // ===========================================================================
-diff --git a/tb/volans_bench_pkg.sv b/tb/volans_bench_pkg.sv
-index f194d67..532e01a 100644
+ 
+diff -ru a/tb/volans_bench_pkg.sv b/tb/volans_bench_pkg.sv
 --- a/tb/volans_bench_pkg.sv
 +++ b/tb/volans_bench_pkg.sv
-@@ -22,6 +22,31 @@ package volans_bench_pkg;
+@@ -22,6 +22,31 @@
    localparam logic [63:0] WORKLOAD_INCREMENTS [4] = '{64'h0000002500000000, 64'h0000002380000000,
                                                        64'h0000002640000000, 64'h00000024C0000000};
  
@@ -92,7 +90,7 @@ index f194d67..532e01a 100644
    class bench;
  
      // ===========================================================================
-@@ -672,7 +697,7 @@ package volans_bench_pkg;
+@@ -672,7 +697,7 @@
        int          last_matched [CHANNELS];
  
        expect_reg(ADDR_ID, 32'h564F4C41, '1, "ID");
@@ -101,7 +99,7 @@ index f194d67..532e01a 100644
        expect_reg(ADDR_CTRL, 32'h00000003, '1, "CTRL after reset");
        workload_channels();
        start_tracking({48{1'b1}}, 32'h0);
-@@ -1164,7 +1189,7 @@ package volans_bench_pkg;
+@@ -1164,7 +1189,7 @@
  
        // reads of every kind of target in one burst
        spi_read(ADDR_ID, 3, back);
@@ -110,11 +108,10 @@ index f194d67..532e01a 100644
  
        // frame resets held off in shift
        shift_during_frame(ADDR_PPS_WIDTH, 32'h2468ACE1, 1'b0);
-@@ -1369,6 +1394,856 @@ package volans_bench_pkg;
-       end
+@@ -1370,6 +1395,859 @@
      endtask
  
-+    // ===========================================================================
+     // ===========================================================================
 +    // Output trace and timed writes
 +    // ===========================================================================
 +
@@ -624,16 +621,19 @@ index f194d67..532e01a 100644
 +        fail($sformatf("%0d 1PPS pulses from four moves over the second near time zero", rises(0, from, cycle - 1)));
 +    endtask
 +
-+    localparam logic [31:0] STEADY_DELAY [6]  = '{32'h00000000, 32'h00000000, 32'h12345678, 32'hEDCBA988,
-+                                                  32'h7FFFFFFF, 32'h80000000};
-+    localparam int          STEADY_SELECT [6] = '{31, 5, 32, 10, 31, 33};
-+    localparam logic [31:0] STEADY_SECOND [6] = '{32'h00000002, 32'h00000003, 32'h80000000, 32'h00000100,
-+                                                  32'h00000000, 32'h00000005};
++    localparam logic [31:0] STEADY_DELAY [7]  = '{32'h00000000, 32'h00000000, 32'h12345678, 32'hEDCBA988,
++                                                  32'h7FFFFFFF, 32'h80000000, 32'hEDCBA988};
++    localparam int          STEADY_SELECT [7] = '{31, 5, 32, 10, 31, 33, 59};
++    localparam logic [31:0] STEADY_SECOND [7] = '{32'h00000002, 32'h00000003, 32'h80000000, 32'h00000100,
++                                                  32'h00000000, 32'h00000005, 32'h08000002};
 +
 +    // One rollover of the output seconds at each delay, about 500 cycles
 +    // after the step that brings it near. The first two, at a delay of 0,
 +    // are compared with release 1.1 as well. PPS_WIDTH is set to the output
-+    // fraction of one cycle, so that the compare meets equality.
++    // fraction of one cycle, so that the compare meets equality. The last,
++    // a negative delay near output second 0x08000002, reaches the seconds
++    // that the output time takes one below the time scale's, with bit 27
++    // set, and shows bit 27 of the seconds on tp_out.
 +    task steady_delays();
 +      logic [63:0] o;
 +      longint      at;
@@ -964,10 +964,11 @@ index f194d67..532e01a 100644
 +      output_report();
 +    endtask
 +
-     // ===========================================================================
++    // ===========================================================================
      // Test: epochs on pass and block boundaries
      // ===========================================================================
-@@ -1839,6 +2714,7 @@ package volans_bench_pkg;
+ 
+@@ -1839,6 +2717,7 @@
          "overflow":     test_overflow();
          "overrun":      test_overrun();
          "filter":       test_filter();
@@ -975,11 +976,10 @@ index f194d67..532e01a 100644
          default:        fail($sformatf("unknown test %s", test_name));
        endcase
        if (tag_records > 0) report_tag_capture();
-diff --git a/tb/volans_check_pkg.sv b/tb/volans_check_pkg.sv
-index c1eacab..62330e8 100644
+diff -ru a/tb/volans_check_pkg.sv b/tb/volans_check_pkg.sv
 --- a/tb/volans_check_pkg.sv
 +++ b/tb/volans_check_pkg.sv
-@@ -44,6 +44,7 @@ package volans_check_pkg;
+@@ -44,6 +44,7 @@
    localparam logic [15:0] ADDR_TS_STEP_GO     = 16'h0026;
    localparam logic [15:0] ADDR_PPS_WIDTH      = 16'h0027;
    localparam logic [15:0] ADDR_TP_CTRL        = 16'h0028;
@@ -987,7 +987,7 @@ index c1eacab..62330e8 100644
    localparam logic [15:0] ADDR_FILT_CTRL      = 16'h0030;
    localparam logic [15:0] ADDR_FILT_Q11       = 16'h0031;
    localparam logic [15:0] ADDR_FILT_Q22       = 16'h0032;
-@@ -81,6 +82,8 @@ package volans_check_pkg;
+@@ -81,6 +82,8 @@
    localparam logic [31:0] STATUS_LANES_BUSY = 32'h04;
    localparam logic [31:0] STATUS_RING_EMPTY = 32'h08;
  
