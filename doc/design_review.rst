@@ -15,7 +15,7 @@ the signed-off constraints, floorplan and run records added R18 to R21.
 Functional change 1 (``PPS_DELAY``, Design Specification section 13) was
 reviewed on its specification text, RTL patch and stage before its sign-off
 runs, which added R22 to R26, and the change's first runs on a rebuilt
-release 1.1 added R27 and R28.
+release 1.1 added R27 to R29.
 Each row gives the
 failing case, its severity, the fix now in the specification, and the
 bench run (``test=NAME``) or layout run that covers it. Bench runs are
@@ -304,3 +304,15 @@ The table lists every finding and where it stands.
        the shift IR check's activity covers those accesses was not
        examined.
      - ``scan_capture_sim`` on both final layouts
+   * - R29
+     - The sign-off's draw of 50 mutants over every unit fell on no line
+       that the change added, so the new logic was never mutated at
+       sign-off. A draw on the changed units found bit 27 of the seconds
+       one below the time scale's stuck at 0 alive: the bench's output
+       seconds stayed below 2\ :sup:`27`.
+     - Minor
+     - ``make eco-mutants`` draws on the time scale, the register file and
+       the core's glue alone, and the bench's steady delays gain a
+       negative delay at output second 0x08000002 with ``TP_CTRL`` 59.
+       Eight survivors in release 1.1's lines of those units stay open.
+     - ``make eco-mutants`` (run R022); ``test=pps_delay``

@@ -5,7 +5,7 @@
    =============================================================================
 
 =====================================================
-R018 to R021 Rebuild of 1.1 and release 1.2
+R018 to R022 Rebuild of 1.1 and release 1.2
 =====================================================
 
 1 R018, release 1.1 rebuilt
@@ -248,5 +248,53 @@ corner, in every mode, is a BIST enable register to the ring memory's
 6 R021, release of the change
 =============================
 
-At commit 673e03f ``make eco-signoff SIGNOFF_FLAGS=--release`` ran on the
-same build; its outcome is added here when it ends.
+At commit 673e03f (the record's ``runs/signoff.csv`` committed), ``make
+eco-signoff SIGNOFF_FLAGS=--release`` on the same build redid no stage and
+ran the change's whole sign-off with the release bars (42 minutes; the
+kit's extra DRC rules are not run at a release of over 10,000 cells) and
+its own and scan checks::
+
+   PASS  frozen       7 of 7 items passed, 395 s
+   PASS  equiv        6 of 6 items passed, 871 s
+   PASS  slack        54 of 54 items passed, 997 s
+   PASS  drc          3 of 3 items passed, 1964 s
+   PASS  gatesim      24 of 24 items passed, 2125 s
+   PASS  mutants      2 of 2 items passed, 2290 s
+   PASS  lvs          26 of 26 items passed, 2510 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS volans_eco1: 32 passed; not applicable: levels, faults
+
+The report gives ``release: true``. Its figures equal R020's (setup
++0.183 ns, hold +0.097 ns, 4,255 nets rerouted, 1,716 cells added, power
+48.66 mW), and the own and scan checks gave R020's lines again. Release 1.2
+is commit 673e03f; a clone shows no tag for it.
+
+7 R022, a mutant draw on the changed units
+==========================================
+
+The sign-off's draw of 50 mutants falls over every unit, and in R020 and
+R021 none fell on a line that the change added. ``make eco-mutants`` runs
+``signoff run signoff/volans_eco1_draw.toml --only mutants``, whose
+configuration is the change's with every unit that the change leaves as
+release 1.1 wrote it kept as written, so that the draw falls on the time
+scale, the register file and the core's own glue. At commit 673e03f's
+bench it caught 25 of 30 (83%, bar 85%) and 16 of 20 control mutants; one
+survivor was on the new logic: bit 27 of the seconds one below the time
+scale's stuck at 0, which no run reached, since the bench's output seconds
+stayed small. The bench patch gained a seventh steady delay, a negative
+one at output second 0x08000002 with ``TP_CTRL`` 59, which catches it: 26
+of 30 (86.7%) and 16 of 20 (80%), and the twelve runs still pass. The other
+eight survivors lie in release 1.1's lines of the two units and are open:
+
+- time scale: ``sec_read`` inverted (line 77); ``product_pending`` stuck
+  at 1 and inverted after ``product_start`` (line 137, two mutants);
+  ``hb_ack`` and ``step_go`` left without reset (line 79, two mutants);
+- register file: ``own_write`` inverted in the ``CH_ENABLE`` write
+  (line 307); ``hb_req`` stuck at 1 for ``unit_wdata`` and ``unit_addr``
+  (line 169, two mutants).
+
+No test was written for these yet; the causes were not analysed. Each
+needs a run that tells the mutant from the design, or a proof that none
+can.
+

@@ -228,6 +228,26 @@ of all modes and corners.
      - 0 (router); 0 (decks)
      - 1.018 (the patched RTL synthesized)
      - `018-release-1.2 <018-release-1.2.rst>`_
+   * - R021
+     - change 1 on R018's database (release commit 673e03f)
+     - whole sign-off of ``volans_eco1`` with ``--release``, SIGNOFF PASS, release 1.2
+     - +0.183 (func, slow)
+     - 0.000
+     - +0.097
+     - 1 track on the first update, 0 after
+     - 0 (router); 0 (decks)
+     - 1.018 (the patched RTL synthesized)
+     - `018-release-1.2 <018-release-1.2.rst>`_
+   * - R022
+     - change 1, sources only (bench of commit 673e03f and after)
+     - mutant draw on the changed units (``make eco-mutants``)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 1.018
+     - `018-release-1.2 <018-release-1.2.rst>`_
 
 Cell area is the synthesized standard-cell area, without macros (0.833 mm2)
 and pads (1.037 mm2), and before the scan swap, which adds 0.156 mm2.

@@ -19,8 +19,12 @@ hand-off views, pads, supplies and test protocol in
 ## Status
 
 Release 1.2 (functional change 1: `PPS_DELAY`, the output time and
-revision 1 in `CONFIG`) passed its whole sign-off with `--record` (run R020); its run with
-`--release` (R021) is recorded in runs/018-release-1.2.rst. It is a scripted stage on the
+revision 1 in `CONFIG`) is signed off: its whole sign-off ended in SIGNOFF
+PASS with `--record` at
+commit 0f5219c (run R020) and with `--release` at commit 673e03f (run
+R021, 32 checks), on the same build as release 1.1's rebuilt sign-off
+(R018), with `signoff/pending` empty and every own and scan check of the
+change passed in the same target. It is a scripted stage on the
 final database of release 1.1 (`make eco-final`, Design Specification
 section 13), with the RTL and bench changes as patches in `eco/` and its
 own sign-off configuration `signoff/volans_eco1.toml`, whose `[frozen]`
@@ -98,6 +102,13 @@ Open:
   by a test or a proof (runs/018-release-1.2.rst).
 - `make shift-crossings` was not run on release 1.2's layout; its shift
   timing passed in the sign-off.
+- A mutant draw on the two units that the change touches (`make
+  eco-mutants`, run R022) passes its bars, but eight survivors remain in
+  release 1.1's lines of the time scale and the register file (listed in
+  runs/018-release-1.2.rst); no test was written for them yet. Its one
+  survivor on the new logic is caught by a steady delay that the bench
+  patch gained after the release commit 673e03f (the design is
+  unchanged).
 - The shift IR drop is 1.81% (own check; 1.86% in the views) against the
   2% limit, where release 1.0 had 1.23%, since the one-column rail via
   stacks that gave the global route its room add resistance.
@@ -126,7 +137,8 @@ is listed with its figure for both releases. Release 1.1's sign-off figures
 come from run R016 (commit 7645172) on the release build of R015, and a
 clean rebuild at commit 555f27e repeated them exactly with the release bars
 (run R018). Release 1.2's come from run R020 (commit 0f5219c) on R018's
-build, with its own and scan checks in the same target.
+build, with its own and scan checks in the same target; run R021 at the release
+commit 673e03f repeated them with the release bars.
 
 | Target | Limit | Release 1.1 | Release 1.2 | Check |
 |---|---|---|---|---|
@@ -152,7 +164,7 @@ build, with its own and scan checks in the same target.
 | Channels tracked | at least 48 | 48 | 48 | bench workload |
 | Shift, capture and BIST on the final netlist | pass | 8 of 8 chains flushed in 1,680 cycles; 20,638 captured bits with no mismatch; BIST status 0x00000002 | 8 of 8 chains in 1,680 cycles; 20,766 captured bits with no mismatch, memories read as unknown; BIST status 0x00000002 | own checks |
 | No control output unknown after reset | pass | 0 of 5 outputs and 1,096 registers | 0 of 5 outputs and 1,160 registers | own check |
-| Mutants caught, all / control | 85% / 70% | 100% / 100% | 100% / 95% (one survivor judged equivalent) | sign-off mutants |
+| Mutants caught, all / control | 85% / 70% | 100% / 100% | 100% / 95% (one survivor judged equivalent); on the changed units alone 86.7% / 80% (R022) | sign-off mutants; `make eco-mutants` |
 | Coverage, lines / branches | 90% / 90% | 97.4% / 95.2% | 97.5% / 95.3% | sign-off coverage |
 | Power, workload | none | 48.15 mW | 48.66 mW | sign-off power |
 | Cells (synthesis) | 60,000 planned in the limits | 61,177 | 61,909 | sign-off size |
