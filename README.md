@@ -258,7 +258,8 @@ synthesis, the stage on release 1.1's final database, GDS with seal ring
 and fill, in `build/volans_eco1/`), `make eco-views` (its views; LEF and
 Liberty committed in `views/eco1/`), `make eco-checks` (its own and scan
 checks), `make eco-frozen` (compares the committed frozen table with the
-one written from the stage's figures) and `make eco-signoff`. `make shift-crossings` lists the shift paths between scan
+one written from the stage's figures), `make eco-mutants` (a mutant draw
+on the units that the change touches) and `make eco-signoff`. `make shift-crossings` lists the shift paths between scan
 groups from a whole run's extraction. `build/` holds everything built and is
 never committed; `views/` holds the committed LEF abstract and Liberty
 models, which `make views` writes.
