@@ -314,5 +314,7 @@ The table lists every finding and where it stands.
      - ``make eco-mutants`` draws on the time scale, the register file and
        the core's glue alone, and the bench's steady delays gain a
        negative delay at output second 0x08000002 with ``TP_CTRL`` 59.
-       Eight survivors in release 1.1's lines of those units stay open.
+       Tests for the ``TS_FRAC`` latch and for ``CH_ENABLE`` reads catch
+       two more; six survivors in release 1.1's lines of those units stay
+       open.
      - ``make eco-mutants`` (run R022); ``test=pps_delay``

@@ -108,7 +108,7 @@ diff -ru a/tb/volans_bench_pkg.sv b/tb/volans_bench_pkg.sv
  
        // frame resets held off in shift
        shift_during_frame(ADDR_PPS_WIDTH, 32'h2468ACE1, 1'b0);
-@@ -1370,6 +1395,859 @@
+@@ -1370,6 +1395,892 @@
      endtask
  
      // ===========================================================================
@@ -941,6 +941,37 @@ diff -ru a/tb/volans_bench_pkg.sv b/tb/volans_bench_pkg.sv
 +      end
 +    endtask
 +
++    // TS_FRAC holds the fraction that the last TS_SEC read latched while the
++    // time scale runs on, and the next TS_SEC read latches a later one
++    // (Interface Specification, section 4)
++    task fraction_latch();
++      logic [31:0] seconds [$];
++      logic [31:0] first [$];
++      logic [31:0] later [$];
++      logic [31:0] again [$];
++      spi_read(ADDR_TS_SEC, 1, seconds);
++      spi_read(ADDR_TS_FRAC, 1, first);
++      wait_until(cycle + 1000);
++      spi_read(ADDR_TS_FRAC, 1, later);
++      if (later[0] != first[0])
++        fail($sformatf("TS_FRAC moved from %08h to %08h with no TS_SEC read between", first[0], later[0]));
++      spi_read(ADDR_TS_SEC, 1, seconds);
++      spi_read(ADDR_TS_FRAC, 1, again);
++      if (again[0] == first[0])
++        fail($sformatf("TS_FRAC still %08h after a TS_SEC read some 1,000 cycles later", first[0]));
++    endtask
++
++    // Reads of CH_ENABLE0 and CH_ENABLE1 leave them as they are, also when
++    // the last write, elsewhere, left all ones on the host bus
++    task enable_reads();
++      reg_write(ADDR_DUMP_IRQ_LEVEL, 32'hFFFFFFFF);
++      expect_reg(ADDR_CH_ENABLE0, 32'h0, '1, "CH_ENABLE0 after a write elsewhere");
++      expect_reg(ADDR_CH_ENABLE1, 32'h0, '1, "CH_ENABLE1 after a write elsewhere");
++      expect_reg(ADDR_CH_ENABLE0, 32'h0, '1, "CH_ENABLE0 read again");
++      expect_reg(ADDR_CH_ENABLE1, 32'h0, '1, "CH_ENABLE1 read again");
++      reg_write(ADDR_DUMP_IRQ_LEVEL, 32'h0);
++    endtask
++
 +    task test_pps_delay();
 +      logic [31:0] back [$];
 +
@@ -955,6 +986,8 @@ diff -ru a/tb/volans_bench_pkg.sv b/tb/volans_bench_pkg.sv
 +      check_words("PPS_WIDTH to 0x002A after rst_n", back, '{32'h1999999A, 32'h0000001F, 32'h0, 32'h0});
 +
 +      delay_registers();
++      fraction_latch();
++      enable_reads();
 +      steady_delays();
 +      pulse_writes();
 +      second_moves();
@@ -968,7 +1001,7 @@ diff -ru a/tb/volans_bench_pkg.sv b/tb/volans_bench_pkg.sv
      // Test: epochs on pass and block boundaries
      // ===========================================================================
  
-@@ -1839,6 +2717,7 @@
+@@ -1839,6 +2750,7 @@
          "overflow":     test_overflow();
          "overrun":      test_overrun();
          "filter":       test_filter();

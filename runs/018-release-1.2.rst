@@ -284,17 +284,22 @@ survivor was on the new logic: bit 27 of the seconds one below the time
 scale's stuck at 0, which no run reached, since the bench's output seconds
 stayed small. The bench patch gained a seventh steady delay, a negative
 one at output second 0x08000002 with ``TP_CTRL`` 59, which catches it: 26
-of 30 (86.7%) and 16 of 20 (80%), and the twelve runs still pass. The other
-eight survivors lie in release 1.1's lines of the two units and are open:
+of 30 (86.7%) and 16 of 20 (80%), and the twelve runs still pass. Two
+survivors in release 1.1's lines then got tests in ``test=pps_delay``:
+``sec_read`` inverted (two ``TS_FRAC`` reads 1,000 cycles apart with no
+``TS_SEC`` read between must agree, and a later ``TS_SEC`` read must latch
+another fraction) and ``own_write`` inverted in the ``CH_ENABLE`` write
+(reads of ``CH_ENABLE0`` and ``CH_ENABLE1`` after a write of all ones
+elsewhere must leave them at 0): 28 of 30 (93.3%) and 16 of 20 (80%). Six
+survivors, all in release 1.1's lines, stay open:
 
-- time scale: ``sec_read`` inverted (line 77); ``product_pending`` stuck
-  at 1 and inverted after ``product_start`` (line 137, two mutants);
-  ``hb_ack`` and ``step_go`` left without reset (line 79, two mutants);
-- register file: ``own_write`` inverted in the ``CH_ENABLE`` write
-  (line 307); ``hb_req`` stuck at 1 for ``unit_wdata`` and ``unit_addr``
+- time scale: ``product_pending`` stuck at 1 and inverted after
+  ``product_start`` (line 137, two mutants); ``hb_ack`` and ``step_go``
+  left without reset (line 79, two mutants);
+- register file: ``hb_req`` stuck at 1 for ``unit_wdata`` and ``unit_addr``
   (line 169, two mutants).
 
-No test was written for these yet; the causes were not analysed. Each
+No test was written for these; their causes were not analysed. Each
 needs a run that tells the mutant from the design, or a proof that none
 can.
 

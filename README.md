@@ -103,12 +103,12 @@ Open:
 - `make shift-crossings` was not run on release 1.2's layout; its shift
   timing passed in the sign-off.
 - A mutant draw on the two units that the change touches (`make
-  eco-mutants`, run R022) passes its bars, but eight survivors remain in
-  release 1.1's lines of the time scale and the register file (listed in
-  runs/018-release-1.2.rst); no test was written for them yet. Its one
-  survivor on the new logic is caught by a steady delay that the bench
-  patch gained after the release commit 673e03f (the design is
-  unchanged).
+  eco-mutants`, run R022) passes its bars (28 of 30, 16 of 20), but six
+  survivors remain in release 1.1's lines of the time scale and the
+  register file (listed in runs/018-release-1.2.rst), with no test yet.
+  Its survivor on the new logic and two in release 1.1's lines are caught
+  by tests that the bench patch gained after the release commit 673e03f
+  (the design is unchanged).
 - The shift IR drop is 1.81% (own check; 1.86% in the views) against the
   2% limit, where release 1.0 had 1.23%, since the one-column rail via
   stacks that gave the global route its room add resistance.
@@ -164,7 +164,7 @@ commit 673e03f repeated them with the release bars.
 | Channels tracked | at least 48 | 48 | 48 | bench workload |
 | Shift, capture and BIST on the final netlist | pass | 8 of 8 chains flushed in 1,680 cycles; 20,638 captured bits with no mismatch; BIST status 0x00000002 | 8 of 8 chains in 1,680 cycles; 20,766 captured bits with no mismatch, memories read as unknown; BIST status 0x00000002 | own checks |
 | No control output unknown after reset | pass | 0 of 5 outputs and 1,096 registers | 0 of 5 outputs and 1,160 registers | own check |
-| Mutants caught, all / control | 85% / 70% | 100% / 100% | 100% / 95% (one survivor judged equivalent); on the changed units alone 86.7% / 80% (R022) | sign-off mutants; `make eco-mutants` |
+| Mutants caught, all / control | 85% / 70% | 100% / 100% | 100% / 95% (one survivor judged equivalent); on the changed units alone 93.3% / 80% (R022) | sign-off mutants; `make eco-mutants` |
 | Coverage, lines / branches | 90% / 90% | 97.4% / 95.2% | 97.5% / 95.3% | sign-off coverage |
 | Power, workload | none | 48.15 mW | 48.66 mW | sign-off power |
 | Cells (synthesis) | 60,000 planned in the limits | 61,177 | 61,909 | sign-off size |
