@@ -245,7 +245,7 @@ checks' self-test (each check on its bad input, and the clock checks on a
 tree with an antenna diode, which must pass), and `signoff run
 signoff/volans_eco1.toml --only lock,design,bench` on the patched copy of
 the sources (`make eco-function`). CI runs `.ci/run`, which calls it; on a
-clean clone with an empty HOME it passed in 9m30s at commit a6b31c0.
+clean clone with an empty HOME it passed in 8m50s at commit 08e99f1.
 
 `make final` builds the routed, sealed and filled GDS, `make views` the
 hand-off views of the final layout, `make checks` runs the project's own
