@@ -303,3 +303,11 @@ No test was written for these; their causes were not analysed. Each
 needs a run that tells the mutant from the design, or a proof that none
 can.
 
+
+At commit 08e99f1, with these tests, ``signoff run signoff/volans_eco1.toml
+--only lock,design,bench,coverage`` passed (twelve runs, coverage as
+before) and ``--only gatesim,mutants`` on R018's build passed: the bench
+on the synthesized and final netlists (24 of 24) and the sign-off's own
+draw (30 of 30, 19 of 20, the same lane-2 survivor as R020). The whole
+sign-off was not run again at that commit; the design and layout are
+those of R021.
