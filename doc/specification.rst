@@ -771,3 +771,101 @@ the synthesized patch before the first run of the stage, are these:
 The goals were derived from the first form of the patch (161 registers and
 2,995 cone gates, all copied) and were kept, not raised, when the patch
 became smaller (Design Review, R23 and R27).
+
+14 Engineering change 2
+=======================
+
+Release 1.3 is the last change to the base layers. It holds every macro
+idle in test mode, reads revision 2 in ``CONFIG[23:16]`` and seeds spare
+cells for later metal-only fixes. It is made, as release 1.2 was, as a
+scripted stage on the routed database of release 1.2. Its patches in
+``eco/`` (``volans_eco2_rtl.patch`` and ``volans_eco2_bench.patch``) are
+applied after those of release 1.2 to a copy of the sources under
+``build/volans_eco2/src``.
+
+14.1 Change
+-----------
+
+Each SRAM wrapper's enable guard (``volans_sram_check``) gates
+``A_BIST_EN`` and ``A_BIST_MEN`` with ``test_mode``, as it already gates
+``A_MEN``:
+
+.. code-block:: systemverilog
+
+   assign macro_bist_en  = bist_en_q & ~test_mode;
+   assign macro_bist_men = bist_men & in_range & ~guard & ~test_mode;
+
+With ``test_mode`` at 0 both terms are 1, so in functional mode, memory
+BIST included, every macro pin follows the same values in the same cycle
+as in release 1.2. With ``test_mode`` at 1 no macro sees an enable on
+either port at any clock edge, whatever the scan flops hold, so shift and
+capture neither read nor write a macro. The macros' read registers then
+capture the macros' held outputs, which test generation still takes as
+unknown, since the design has no bypass. The register file reads
+``REVISION`` as 2.
+
+The synthesized patch is expected to change 24 macro input pins (two on
+each of the twelve macros) and the data inputs of the register file's
+read data bits 16 and 17. No register is added.
+
+14.2 Spare cells
+----------------
+
+A metal-only fix rewires existing cells, so every gate that such a fix is
+likely to need must already stand in the base layers near where it is
+needed. A spare cluster holds the gates below. They cover a missing
+inversion or gating term (inverter, NAND, NOR), a select (MUX2), an
+AND-OR term of a decode, a weak net or a hold fix (buffer, and two
+inverters in series), and one state bit with the chip reset (a scan flop
+with an asynchronous reset, of the design's own flop type).
+
+.. table:: Spare cluster
+
+   =====================  =====  ===========================================
+   Cell                   Count  Inputs tied
+   =====================  =====  ===========================================
+   ``sg13g2_nand2_1``     2      A, B low
+   ``sg13g2_nor2_1``      2      A, B low
+   ``sg13g2_inv_2``       2      A low
+   ``sg13g2_buf_4``       1      A low
+   ``sg13g2_mux2_1``      1      A0, A1, S low
+   ``sg13g2_a21o_1``      1      A1, A2, B1 low
+   ``sg13g2_sdfrbpq_1``   1      D, SCD, SCE, CLK low, RESET_B low
+   ``sg13g2_tielo``       3      Each drives at most 8 of the 22 inputs
+   =====================  =====  ===========================================
+
+Every input is tied low through a ``sg13g2_tielo`` of its own cluster, and
+every output stays open. The spare flop is held in reset with its clock
+low, so it is on no clock tree and in no chain, and takes no part in
+shift or capture. Spare names start with ``spare_`` and carry the
+cluster's number.
+
+Release 1.2 has about 75,000 cells without fill and tap cells, so 1%
+is about 750. Clusters stand on a grid of 250 um pitch over the core, and
+a cluster whose grid point falls on a macro or its halo is left out. Inside
+the time scale, the register file, the SPI slave and the measurement
+unit, where late fixes are likeliest, a second grid offset by half a pitch
+doubles the density. Each cell is placed in the free site nearest its
+grid point, and no cell of release 1.2 moves.
+
+14.3 Stage
+----------
+
+The stage follows section 13.2 on the final database of release 1.2, with
+these differences. The changed endpoints are macro input pins and register
+data inputs, so the cone script takes a failing point on a macro pin as a
+changed endpoint and moves that pin to its new cone. Its own nets get the
+prefix ``eco2_``. The spare clusters are added after the patch's cells are
+placed and before timing repair, and the tie nets are routed with the
+touched nets. Timing repair leaves the spare cells alone.
+
+14.4 Frozen items and goals
+---------------------------
+
+The sign-off configuration ``volans_eco2`` includes the same limits and
+compares the final layout with the final DEF of release 1.2 in its
+``[frozen]`` table: outline, pins, pin order, ports, placement and clock
+tree, with each removed cell under ``except`` and its reason. Its goals,
+``cells_moved`` 0 and bounds on ``cells_added`` and ``nets_rerouted``,
+are derived from the synthesized patch and the spare plan before the
+stage's first run.
