@@ -121,3 +121,9 @@ budget_wall_s: 1800
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 endef
+
+# Change 2 differs in more points than the report names by default
+define ECO2_DIFF_JOB
+$(ECO_DIFF_JOB)
+max_reported_differences: 1000
+endef
