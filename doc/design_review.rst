@@ -15,7 +15,12 @@ the signed-off constraints, floorplan and run records added R18 to R21.
 Functional change 1 (``PPS_DELAY``, Design Specification section 13) was
 reviewed on its specification text, RTL patch and stage before its sign-off
 runs, which added R22 to R26, and the change's first runs on a rebuilt
-release 1.1 added R27 to R29.
+release 1.1 added R27 to R29. Functional change 2 (memories held in test
+mode and spare cells, Design Specification section 14) was reviewed on its
+specification text and RTL patch before the stage's first run, with RTL
+simulations and the cone script run on release 1.2's database, which added
+R30 to R37. Their fixes are still to be made, and a test named as to be
+written does not exist yet.
 Each row gives the
 failing case, its severity, the fix now in the specification, and the
 bench run (``test=NAME``) or layout run that covers it. Bench runs are
@@ -318,3 +323,129 @@ The table lists every finding and where it stands.
        two more; six survivors in release 1.1's lines of those units stay
        open.
      - ``make eco-mutants`` (run R022); ``test=pps_delay``
+   * - R30
+     - ``test_mode`` rising during BIST (run started, ``clk_core`` stopped
+       at element 1, address 501) drops ``A_BIST_EN`` and ``A_BIST_MEN`` of
+       every macro at once, one cycle after the last BIST access, while
+       ``A_MEN`` stays low, the other BIST pins keep the controller's values
+       and ``A_CLK`` follows the scan clock. After 2,000 scan clock pulses
+       and a return to functional mode without a reset, the run ends with
+       ``BIST_STATUS`` 0x0FFF0006, every macro failing, and 15 accesses
+       break the macro's rule (3 on entry, 12 on exit). Release 1.2's RTL
+       read 0x00000002 in the same sequence. Without scan pulses the run
+       resumes and passes, and after a reset ``BIST_STATUS`` reads
+       0x00000000.
+     - Minor
+     - Integration notes 7.5 state that a run cut by test mode is void: the
+       host resets the chip, runs BIST again from step 1 and then writes
+       the tables, since the macros hold a partial pattern.
+     - To be written: a bench run that raises ``test_mode`` during BIST,
+       resets the chip and runs BIST again (expects 0x00000002)
+   * - R31
+     - Leaving test mode with ``rst_n`` high, from a scan state with
+       ``bist_en``, both ``bist_en_q`` and ``bist_en_qq`` flops, ``bist_men``
+       and ``bist_wen`` at 1 and ``bist_addr`` 5: ``A_BIST_EN`` and
+       ``A_BIST_MEN`` rise with the fall of ``test_mode``, the guard is
+       quiet, and at the first ``clk_core`` edge all 12 macros take a BIST
+       write in the cycle after ``A_BIST_EN`` changed. Release 1.2 had no
+       such step, because ``A_BIST_EN`` followed ``bist_en_q`` in test mode
+       too. The pin table of integration notes 7.1 gives ``rst_n`` high in
+       shift and capture and pulsed for BIST, in no stated order. With
+       ``rst_n`` low before ``test_mode`` falls, the controller's reset makes
+       ``bist_en`` differ from ``bist_en_q``, the guard holds both enables low
+       for two edges, no access breaks the rule and the next BIST passes.
+     - Minor
+     - The patch keeps its form: a register that remembered ``test_mode``
+       for the guard would itself be a scan flop of unknown value at the
+       exit. Integration notes 7.1 and section 14.1 state the exit order:
+       clocks low, ``rst_n`` low, then ``test_mode`` and ``scan_en`` low,
+       then ``clk_core`` started and ``rst_n`` released as in section 6.
+     - To be written: a netlist simulation that leaves capture in that
+       order and runs the BIST frames, with a macro idle monitor
+   * - R32
+     - With every macro held in test mode, the 704 read data registers
+       (2 x 64 sample buffer, 8 x 64 state, 32 ring, 32 delay table bits)
+       capture outputs that no test-mode cycle writes: 256, 160, 160 and 128
+       bits in the patterns of groups 0 to 3, 1,408 bits over the capture
+       simulation's eight patterns. The functional address, data, mask and
+       enable pins of the 12 macros (up to 1,527 pins) are observed by
+       neither scan nor BIST.
+     - Minor
+     - None in this change, since a bypass changes every wrapper. Test
+       generation masks the 704 registers, and section 14.1 and
+       integration notes 7.3 give the counts by group.
+     - ``scan_capture_sim`` on the final netlist (unknown bits of each
+       pattern equal its group's count)
+   * - R33
+     - Release 1.2's worst fast hold path (+0.097 ns in every mode, ring
+       ``bist_en_q`` to its macro) ends at ``A_BIST_EN``, which the flop
+       drives with no gate, not at ``A_BIST_MEN`` as release 1.2's record
+       says. The patch adds one gate to it in ``func`` and makes it
+       constant in ``shift`` and ``capture``. The cone swap, however, sweeps
+       26 repair cells from the rewired enable nets, among them the hold
+       buffers on the ``A_BIST_MEN`` nets of lane 7 and sample buffer A,
+       and the copied cone brings ``test_mode`` from its pad through four
+       synthesis buffers to the 12 new gates, while one ``sg13g2_nand2b_1``
+       of ``bist_men`` now drives the ``A_BIST_MEN`` gates of all 12 macros.
+     - Minor
+     - Timing repair of the touched nets restores hold and slew there, its
+       cells count under ``cells_added``, and the stage's record names the
+       worst hold path of each mode with its pin.
+     - Sign-off ``slack`` and ``electrical`` of ``volans_eco2`` (layout
+       run)
+   * - R34
+     - The spare grid gives no fixed count. At a 250 um pitch from the core
+       origin, 40 of 72 points lie clear of the macros with 40 um halos and
+       of release 1.2's 16 placement blockages (520 cells), and 37 of 56 from
+       half a pitch in (481 cells). The plan's 750 cells (58 clusters of
+       13) then need 18 to 21 more points from the second grid, which
+       depends on unit bounds that section 14.2 leaves open. A spare flop
+       needs 35 free sites in one row, so nearest-site placement can split
+       a cluster from its tie cells.
+     - Minor
+     - Section 14.2 fixes the grid origin, the halo and blockage rule, the
+       units' bounds and the largest distance of a spare from its point,
+       and the count that follows sets ``cells_added``. A cluster takes
+       174.2 um\ :sup:`2`, so 58 clusters raise utilization by 0.27%, to
+       about 56.5% within the 54% to 58% band.
+     - ``utilization`` check and sign-off ``frozen``, ``drc``, ``lvs`` and
+       ``antenna`` of ``volans_eco2`` (layout run)
+   * - R35
+     - ``volans_eco2.toml`` holds release 1.2's goals (``cells_added``
+       4,000, ``nets_rerouted`` 6,000) under release 1.2's comment, and
+       ``volans_eco2_frozen.toml`` lists no removed cell. The cone script on
+       the two synthesized netlists and release 1.2's final netlist copies
+       67 gates, takes 28 nets from the database and leaves 101 cells dead:
+       46 gates of release 1.1, 29 of release 1.2's patch (the read mux of
+       ``hb_rdata[16]`` and ``[17]``) and 26 repair cells. ``placement``
+       fails on each of them. About 350 nets carry the patch, plus three
+       tie nets a cluster.
+     - Minor
+     - Each removed cell stands under ``except`` with its reason, and the
+       goals are derived before the first run: about 1,000 cells added
+       (67 gates, at most 754 spares and repair) and 1,500 nets rerouted
+       (release 1.2 rerouted 1.57 nets for each net that it touched).
+     - Sign-off ``frozen`` and ``goals`` of ``volans_eco2`` (layout run)
+   * - R36
+     - No check sees whether the macros are held in test mode. Sign-off
+       ``equiv`` holds ``test_mode`` at 0, and the shift and capture
+       simulations compare flops only, so a netlist whose new gates take a
+       wrong or open ``test_mode`` passes. In RTL, 2,000 capture-like scan
+       pulses during BIST gave 24,000 macro edges with an enable on release
+       1.2 and none on the patch.
+     - Minor
+     - A macro idle monitor in the shift and capture simulations of the
+       final netlist: every ``A_MEN``, ``A_BIST_MEN`` and ``A_BIST_EN`` low
+       at every scan clock edge, seen to fail on release 1.2's netlist.
+     - To be written: scan shift and capture simulations of the final
+       netlist, macro idle monitor
+   * - R37
+     - The change's sources take ``volans_eco2_bench.patch`` by wildcard, as
+       R22 found for change 1, and ``eco/`` holds no such patch, so the
+       change runs release 1.2's bench. ``test=workload``, ``test=spi`` and
+       ``test=pps_delay`` fail on ``CONFIG`` 0x00023008 against 0x00013008
+       (18 of 21 bench items pass).
+     - Serious
+     - Both patches are named outright, so that a missing one stops the
+       build, and the bench patch expects revision 2.
+     - Sign-off ``bench`` of ``volans_eco2`` (``make eco2-function``)
