@@ -353,3 +353,4 @@ include flow/views.mk
 
 # Functional change 1 on the release 1.1 database
 include eco/eco1.mk
+include eco/eco2.mk

@@ -801,8 +801,21 @@ as in release 1.2. With ``test_mode`` at 1 no macro sees an enable on
 either port at any clock edge, whatever the scan flops hold, so shift and
 capture neither read nor write a macro. The macros' read registers then
 capture the macros' held outputs, which test generation still takes as
-unknown, since the design has no bypass. The register file reads
-``REVISION`` as 2.
+unknown, since the design has no bypass. These are the 704 read data
+registers (two 64-bit sample buffer words, eight 64-bit channel state
+words, the 32-bit ring word and the 32-bit delay-table word): 256, 160,
+160 and 128 bits in the capture patterns of groups 0 to 3. The register
+file reads ``REVISION`` as 2.
+
+The BIST guard's two flops are scan flops without reset, so the fall of
+``test_mode`` can raise ``A_BIST_EN`` and ``A_BIST_MEN`` together when
+shifting left them at 1 (Design Review, R31). Test mode is therefore left
+in this order: every clock low, ``rst_n`` low, ``test_mode`` and
+``scan_en`` low, ``clk_core`` started, then ``rst_n`` released as in
+section 6. With the reset asserted the BIST controller's ``bist_en`` is 0,
+so the guard holds both enables low for the two edges after it. A BIST
+run that test mode interrupts is void (R30): the host resets the chip and
+runs BIST again before it writes the tables.
 
 The synthesized patch is expected to change 24 macro input pins (two on
 each of the twelve macros) and the data inputs of the register file's
@@ -840,13 +853,17 @@ low, so it is on no clock tree and in no chain, and takes no part in
 shift or capture. Spare names start with ``spare_`` and carry the
 cluster's number.
 
-Release 1.2 has about 75,000 cells without fill and tap cells, so 1%
-is about 750. Clusters stand on a grid of 250 um pitch over the core, and
-a cluster whose grid point falls on a macro or its halo is left out. Inside
-the time scale, the register file, the SPI slave and the measurement
-unit, where late fixes are likeliest, a second grid offset by half a pitch
-doubles the density. Each cell is placed in the free site nearest its
-grid point, and no cell of release 1.2 moves.
+Release 1.2 has 73,843 cells without fill, tap and decoupling cells, and
+its synthesis gives 62,103, so 1% is 620 to 740. Clusters stand on a grid
+of 250 um pitch over the core. A grid point that falls on a macro, inside
+40 um of it (the pin-side halo, taken on every side) or in a placement
+blockage is left out. Inside the time scale, the register file, the SPI
+slave and the measurement unit, where late fixes are likeliest, a second
+grid offset by half a pitch doubles the density. Each unit's area is the
+middle 90% of its named cells' places in each direction. Each cell is
+placed in the free site nearest its grid point, and no cell of release
+1.2 moves. On release 1.2's layout the grids give 49 clusters, 637 cells
+(0.86% of the placed cells, 1.03% of the synthesized ones).
 
 14.3 Stage
 ----------
@@ -865,7 +882,24 @@ touched nets. Timing repair leaves the spare cells alone.
 The sign-off configuration ``volans_eco2`` includes the same limits and
 compares the final layout with the final DEF of release 1.2 in its
 ``[frozen]`` table: outline, pins, pin order, ports, placement and clock
-tree, with each removed cell under ``except`` and its reason. Its goals,
-``cells_moved`` 0 and bounds on ``cells_added`` and ``nets_rerouted``,
-are derived from the synthesized patch and the spare plan before the
-stage's first run.
+tree, with each removed cell under ``except`` and its reason. The spares
+are added cells, on no clock tree. Its goals were set from the
+synthesized patch and the spare plan before the stage's first run:
+
+.. table:: Goals of change 2
+
+   ==================  =======  ===============================================
+   Figure              Goal     Derivation
+   ==================  =======  ===============================================
+   ``cells_moved``     0        Every cell of release 1.2 is locked
+   ``cells_added``     900      67 cone gates, 637 spare cells and room for
+                                about 200 repair buffers and diodes
+   ``nets_rerouted``   1,500    About 450 touched nets (cone nets, 24 macro
+                                enables, 147 tie nets) with the neighbours
+                                that the router moves, 1.6 times as many in
+                                release 1.2
+   ==================  =======  ===============================================
+
+The cone figure comes from the cone script run on the two synthesized
+netlists (26 changed endpoints, 67 copied gates, 28 nets taken from the
+start database).

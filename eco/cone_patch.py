@@ -4,7 +4,8 @@
 # Changed register cones as an edit script
 # =============================================================================
 """Compares two synthesized netlists register by register and writes the
-fan-in cones of the changed registers as a Tcl script of database edits.
+fan-in cones of the changed registers and macro input pins as a Tcl script
+of database edits.
 
 Each net of a new cone that computes the same function as a net of the old
 netlist, whose driver the start database still holds, is taken from the
@@ -16,7 +17,7 @@ becomes one more simulation vector; an undecided proof rejects the
 candidate.
 
 usage: cone_patch.py OLD.v NEW.v LIB.. --failing REPORT.json --start START.v
-                     --tcl OUT.tcl --report OUT.txt
+                     --tcl OUT.tcl --report OUT.txt [--prefix eco1_]
 """
 
 import argparse
@@ -108,6 +109,7 @@ class Netlist:
                 else:
                     self.loads.setdefault(net, []).append((name, pin))
         self.memo = {}
+        self.shared = None
 
     @staticmethod
     def direction(pins_of, pin):
@@ -123,7 +125,9 @@ class Netlist:
         return self.insts[name][0].startswith(FLOP_PREFIX)
 
     def is_leaf_inst(self, name):
-        return self.is_flop(name) or not GENERATED.match(name)
+        if self.is_flop(name):
+            return True
+        return not GENERATED.match(name) and (self.shared is None or name in self.shared)
 
     # Structural signature of a net, down to registers, ports and named cells
     def signature(self, net):
@@ -170,7 +174,7 @@ def flops_by_base(netlist):
     return {base_name(name): name for name in netlist.insts if netlist.is_flop(name)}
 
 
-def changed_registers(old, new, failing):
+def changed_registers(old, new, failing, macro_pins=()):
     """Registers that the change adds, and those whose data input differs.
 
     A register differs when the equivalence check of the two netlists names
@@ -195,6 +199,18 @@ def changed_registers(old, new, failing):
     unknown = failing - set(new_flops)
     if unknown:
         raise SystemExit(f"cone_patch: the check names registers that the netlist lacks: {sorted(unknown)[:5]}")
+
+    # Macro input pins: the same macro in both netlists, now on a new net
+    pins_of = {}
+    for name, pin in sorted(macro_pins):
+        for netlist in (old, new):
+            if name not in netlist.insts or netlist.is_flop(name) or GENERATED.match(name):
+                raise SystemExit(f"cone_patch: failing point {name}.{pin} is no macro of both netlists")
+            if pin not in netlist.insts[name][1]:
+                raise SystemExit(f"cone_patch: macro {name} has no pin {pin}")
+        pins_of.setdefault(name, []).append(pin)
+    for name, pins in sorted(pins_of.items()):
+        changed.append((name, name, pins))
     return added, changed, removed
 
 
@@ -720,19 +736,28 @@ def reset_sibling(new, old_flops, name, net):
 
 
 def read_failing(path):
+    """Registers whose data input differs, and macro input pins that differ
+    (named INSTANCE.PIN by the check)."""
     report = json.load(open(path))
     diagnosis = report.get("diagnosis")
     if not diagnosis or "failing" not in diagnosis or diagnosis.get("undecided", 1):
         raise SystemExit(f"cone_patch: {path} lists no decided failing points")
     failing = set()
+    macro_pins = set()
     for point in diagnosis["failing"]:
-        register, _, pin = point["candidate"].rpartition(":")
-        if pin != "data":
-            raise SystemExit(f"cone_patch: failing point {point['candidate']} is not a data input")
-        failing.add(base_name(register))
-    if len(failing) != diagnosis.get("failing_found"):
-        raise SystemExit(f"cone_patch: {path} counts {diagnosis.get('failing_found')} failing points and lists {len(failing)}")
-    return failing
+        candidate = point["candidate"]
+        register, _, pin = candidate.rpartition(":")
+        if register and pin == "data":
+            failing.add(base_name(register))
+            continue
+        name, _, pin = candidate.rpartition(".")
+        if ":" in candidate or not name or not re.fullmatch(r"[A-Z][A-Z0-9_]*(\[\d+\])?", pin):
+            raise SystemExit(f"cone_patch: failing point {candidate} is neither a data input nor a macro pin")
+        macro_pins.add((name, pin))
+    if len(failing) + len(macro_pins) != diagnosis.get("failing_found"):
+        raise SystemExit(f"cone_patch: {path} counts {diagnosis.get('failing_found')} failing points and lists "
+                         f"{len(failing) + len(macro_pins)}")
+    return failing, macro_pins
 
 
 def main():
@@ -746,13 +771,21 @@ def main():
     parser.add_argument("--timeout-ms", type=int, default=60000, help="time limit of one proof")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--prefix", default=PREFIX, help="start of the names of new cells and nets")
+    parser.add_argument("--layout-old", action="store_true",
+                        help="the old netlist is a layout's: its named cells that the new netlist lacks "
+                             "(repair buffers, clock and hold cells) are gates, not cone inputs")
     args = parser.parse_args()
+    globals()["PREFIX"] = args.prefix
 
     directions = read_directions(args.libs)
     old = Netlist(args.old, directions)
     new = Netlist(args.new, directions)
-    failing = read_failing(args.failing)
-    added, changed, removed = changed_registers(old, new, failing)
+    if args.layout_old:
+        named = {name for name in new.insts if not GENERATED.match(name)}
+        old.shared = new.shared = {name for name in old.insts if not GENERATED.match(name)} & named
+    failing, macro_pins = read_failing(args.failing)
+    added, changed, removed = changed_registers(old, new, failing, macro_pins)
     if removed:
         raise SystemExit(f"cone_patch: {len(removed)} registers removed, which this script does not patch")
     if not added and not changed:

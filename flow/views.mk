@@ -67,6 +67,12 @@ VIEWS_IR       := $(VIEWS)/ir_func.rpt $(VIEWS)/ir_shift.rpt
 VIEWS_FILES    := $(VIEWS)/volans.gds $(VIEWS_NETLISTS) $(VIEWS_SPEFS) $(VIEWS_SDCS) $(VIEWS)/volans.lef \
                   $(VIEWS_MODELS) $(VIEWS)/volans_pads.txt $(VIEWS)/volans_chains.txt $(VIEWS_TIMING) $(VIEWS_IR)
 
+# A layout with spare cells also gets their map
+VIEWS_SPARES   :=
+ifneq ($(VIEWS_SPARES),)
+VIEWS_FILES    += $(VIEWS)/volans_spares.txt
+endif
+
 .PHONY: views views-cases
 views: $(VIEWS_FILES)
 
@@ -133,6 +139,11 @@ $(VIEWS)/volans_chains.txt: $(VIEWS_DEF) $(VIEWS_CHAIN_MAP) flow/views/chain_map
 	$(VIEWS_ENV) CHAIN_MAP_FILE=$(VIEWS_CHAIN_MAP) CHAIN_VIEW_FILE=$@ \
 	    $(VIEWS_PNR) flow/views/chain_map.tcl $(call views_log,chain_map,$@)
 	grep "^chain " $(VIEWS_WORK)/chain_map.log
+
+$(VIEWS)/volans_spares.txt: $(VIEWS_DEF) flow/views/spare_map.tcl $(VIEWS_COMMON)
+	mkdir -p $(VIEWS) $(VIEWS_WORK)
+	$(VIEWS_ENV) SPARE_MAP_FILE=$@ $(VIEWS_PNR) flow/views/spare_map.tcl $(call views_log,spare_map,$@)
+	grep "^spare map" $(VIEWS_WORK)/spare_map.log
 
 # -----------------------------------------------------------------------------
 # Timing and IR drop reports
