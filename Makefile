@@ -320,7 +320,7 @@ shift-crossings:
 CI_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci function
-ci: function eco-function place picture check-floorplan equivalence early check-selftest
+ci: function eco-function eco2-function place picture check-floorplan equivalence early check-selftest
 
 function:
 	signoff run signoff/volans.toml -j $(THREADS) --out build/signoff-ci --only $(CI_CHECKS)
@@ -331,8 +331,9 @@ function:
 
 # Every stage from the committed files to the GDS, then the sign-off command
 # in all modes and the design checks on the final database and netlist, for
-# release 1.1 and then for functional change 1 on its database.  Each part
-# runs even when an earlier one fails, and the target fails if any did.
+# release 1.1, then for functional change 1 on its database and functional
+# change 2 on that one.  Each part runs even when an earlier one fails, and
+# the target fails if any did.
 SCAN_MAKE := $(MAKE) --no-print-directory -f scripts/scan/scan.mk THREADS=$(THREADS)
 
 # --record or --release for the sign-off command
@@ -346,11 +347,12 @@ signoff: all
 	$(MAKE) --no-print-directory check-mbist-sim CHECK_INPUT=$(BUILD)/final.v || status=1; \
 	$(SCAN_MAKE) chain-balance scan-shift-sim scan-capture-sim || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory eco2-signoff || status=1; \
 	exit $$status
 
 # Hand-off views of the final layout
 include flow/views.mk
 
-# Functional change 1 on the release 1.1 database
+# Functional change 1 on the release 1.1 database, and change 2 on its own
 include eco/eco1.mk
 include eco/eco2.mk

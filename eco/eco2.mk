@@ -9,7 +9,7 @@ ECO2_WORK     := $(ECO2)/orfs
 ECO2_RESULTS  := $(ECO2_WORK)/results/ihp-sg13g2/volans/base
 ECO2_REPORTS  := $(ECO2)/reports
 ECO2_STAMPS   := $(ECO2)/stamps
-ECO2_PATCHES  := $(ECO_PATCHES) $(wildcard eco/volans_eco2_rtl.patch eco/volans_eco2_bench.patch)
+ECO2_PATCHES  := $(ECO_PATCHES) eco/volans_eco2_rtl.patch eco/volans_eco2_bench.patch
 ECO2_DESIGN   := eco/volans_eco2.json
 ECO2_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_DESIGN)"))["files"]))' 2>/dev/null)
 ifeq ($(strip $(ECO2_RTL)),)
