@@ -3,11 +3,22 @@
 # Static IR drop with all four groups shifting
 # =============================================================================
 
+# Arguments: [DEF] [-macro_accesses FILE], FILE being the shift simulation's macro_accesses.txt
 set ::check_name shift_ir_drop
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] layout.tcl]
 
-set def [lindex [concat [check_args] $::checks(final_def)] 0]
+set arguments [check_args]
+set accesses ""
+set at [lsearch -exact $arguments -macro_accesses]
+if {$at >= 0} {
+    set accesses [lindex $arguments [expr {$at + 1}]]
+    if {$accesses eq ""} {
+        check_fail "-macro_accesses names no file"
+    }
+    set arguments [lreplace $arguments $at [expr {$at + 1}]]
+}
+set def [lindex [concat $arguments $::checks(final_def)] 0]
 set dir [check_work_dir]
 layout_read_corners $def $::checks(ir_corner)
 set block [layout_read $def]
@@ -33,8 +44,152 @@ set_power_activity -input_ports [get_ports {scan_in[*]}] -activity $rate -duty 0
 set_power_activity -pins $outputs -activity $rate -duty 0.5
 puts "[llength $registers] scan flops at $rate transitions per shift cycle"
 
-set power [sta::design_power [sta::cmd_scene]]
-puts [format "shift power %.1f mW" [expr {1000 * [lindex $power 3]}]]
+# -----------------------------------------------------------------------------
+# Macro activity
+# -----------------------------------------------------------------------------
+
+# A layout without macros, such as a test case, skips this part
+set macros [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_1P_*" *]
+set scene [sta::cmd_scene]
+set cycle [expr {1e-9 * [get_property [lindex [all_clocks] 0] period]}]
+set ports {
+    A_CLK      {A_MEN A_WEN A_REN}                bus(A_DIN)
+    A_BIST_CLK {A_BIST_MEN A_BIST_WEN A_BIST_REN} bus(A_BIST_DIN)
+}
+
+proc macro_pin {macro name} {
+    set pin [get_pins -quiet [get_full_name $macro]/$name]
+    if {[llength $pin] != 1} {
+        check_fail "no pin $name on macro [get_full_name $macro]"
+    }
+    return $pin
+}
+
+# Rise energy of each kind of access at each clock pin, from the macro's
+# Liberty at the corner
+set kinds {read {1 0 1} write {1 1 0} {write with read} {1 1 1}}
+foreach type [lsort -unique [lmap macro $macros {get_property $macro ref_name}]] {
+    set path [lsearch -inline -glob $::layout_liberty($::checks(ir_corner)) "*/${type}_*.lib"]
+    set channel [open [check_file $path "Liberty of $type"]]
+    set text [read $channel]
+    close $channel
+    foreach {clock pins end} $ports {
+        if {![regexp "pin\\($clock\\)(.*?)[string map {( \\( ) \\)} $end]" $text -> group]} {
+            check_fail "no $clock pin in $path"
+        }
+        set energies [dict create]
+        foreach {- when energy} [regexp -all -inline \
+            {when\s*:\s*"([^"]+)"\s*;\s*rise_power\s*\("scalar"\)\s*\{\s*values\s*\(([-0-9.eE]+)\)} $group] {
+            dict set energies [string map {" " ""} $when] $energy
+        }
+        set figures {}
+        foreach {kind levels} $kinds {
+            set when [join [lmap pin $pins level $levels {expr {$level ? $pin : "!$pin"}}] &]
+            if {![dict exists $energies $when]} {
+                check_fail "no $clock energy for $when in $path"
+            }
+            dict set ::access_energy $type $clock $kind [dict get $energies $when]
+            lappend figures [format "%s %.1f pJ" $kind [dict get $energies $when]]
+        }
+        puts "$type $clock access energy: [join $figures {, }]"
+    }
+}
+
+# The shift simulation's counts replace the timer's own activity at the
+# clock, enable, write and read pins of both ports.  Each clock pin takes
+# two transitions for every edge that the simulation counted, as the timer
+# gives a clock one and so charges half the rise energy of an access.  The
+# write and read pins of a port with accesses take their duty within the
+# accesses, so that the timer's product of duties gives the mix of accesses
+# that the simulation counted.
+if {$accesses ne ""} {
+    set by_name [dict create]
+    foreach macro $macros {
+        dict set by_name [get_full_name $macro] $macro
+    }
+    set cycles 0
+    set listed {}
+    set channel [open [check_file $accesses "macro access file"]]
+    foreach line [split [read $channel] \n] {
+        if {$line eq "" || [string index $line 0] eq "#" || [regexp {^cycles ([0-9]+)$} $line -> cycles]} {
+            continue
+        }
+        lassign $line name type edges
+        if {[llength $line] != 21 || $cycles == 0 || ![string is integer -strict $edges] || $edges == 0} {
+            check_fail "unparsed line in $accesses: $line"
+        }
+        if {![dict exists $by_name $name] || [get_property [dict get $by_name $name] ref_name] ne $type} {
+            check_fail "$accesses lists $type $name, which $def does not hold"
+        }
+        set macro [dict get $by_name $name]
+        set rate [expr {double($cycles) / $edges}]
+        foreach {clock pins -} $ports start {3 12} {
+            lassign [lrange $line $start [expr {$start + 8}]] enable accessed writes reads \
+                write_high read_high enable_changes write_changes read_changes
+            if {$enable ne [lindex $pins 0]} {
+                check_fail "unparsed line in $accesses: $line"
+            }
+            lassign $pins enable_pin write_pin read_pin
+            set write_duty [expr {$rate * $write_high}]
+            set read_duty [expr {$rate * $read_high}]
+            if {$accessed > 0} {
+                set write_duty [expr {$writes / $accessed}]
+                set read_duty [expr {$reads / $accessed}]
+            }
+            set_power_activity -pins [macro_pin $macro $clock] -activity [expr {2.0 * $edges / $cycles}] -duty 0.5
+            set_power_activity -pins [macro_pin $macro $enable_pin] -activity $enable_changes \
+                -duty [expr {min(1.0, $rate * $accessed)}]
+            set_power_activity -pins [macro_pin $macro $write_pin] -activity $write_changes \
+                -duty [expr {min(1.0, $write_duty)}]
+            set_power_activity -pins [macro_pin $macro $read_pin] -activity $read_changes \
+                -duty [expr {min(1.0, $read_duty)}]
+        }
+        lappend listed $name
+    }
+    close $channel
+    if {[llength [lsort -unique $listed]] != [llength $macros]} {
+        check_fail "$accesses lists [llength [lsort -unique $listed]] of the [llength $macros] macros"
+    }
+    puts "macro activity from the shift simulation, $accesses"
+} else {
+    puts "macro activity propagated by the timer"
+}
+
+# Transitions per shift cycle and duty at the pins, the access power that
+# the timer charges at both clock pins, and each macro's whole power
+set macro_power 0.0
+set access_power 0.0
+if {[llength $macros] > 0} {
+    puts "macro                                          A_CLK        A_MEN        A_BIST_MEN   access (mW)  power (mW)"
+}
+foreach macro $macros {
+    set fields {}
+    foreach name {A_CLK A_MEN A_BIST_MEN} {
+        lassign [get_property [macro_pin $macro $name] activity] density duty
+        lappend fields [format "%4.2f %5.3f" [expr {$density * $cycle}] $duty]
+    }
+    set access 0.0
+    foreach {clock pins -} $ports {
+        set clock_density [lindex [get_property [macro_pin $macro $clock] activity] 0]
+        lassign [lmap pin $pins {lindex [get_property [macro_pin $macro $pin] activity] 1}] enable write read
+        foreach {kind levels} $kinds {
+            set share $enable
+            foreach duty [list $write $read] level [lrange $levels 1 end] {
+                set share [expr {$share * ($level ? $duty : 1.0 - $duty)}]
+            }
+            set energy [dict get $::access_energy [get_property $macro ref_name] $clock $kind]
+            set access [expr {$access + 0.5e-9 * $clock_density * $share * $energy}]
+        }
+    }
+    set power [expr {1000 * [lindex [sta::instance_power $macro $scene] 3]}]
+    set macro_power [expr {$macro_power + $power}]
+    set access_power [expr {$access_power + $access}]
+    puts [format "%-45s  %s  %s  %s  %11.3f  %10.2f" [get_full_name $macro] {*}$fields $access $power]
+}
+
+set power [sta::design_power $scene]
+puts [format "shift power %.1f mW, %d macros %.2f mW of it, %.2f mW of that in accesses" \
+    [expr {1000 * [lindex $power 3]}] [llength $macros] $macro_power $access_power]
 
 # -----------------------------------------------------------------------------
 # Grid fed at the core supply pads

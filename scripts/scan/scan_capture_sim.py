@@ -9,8 +9,8 @@ import random
 import re
 import sys
 
-from scan_common import CHAINS, cell_models, fail, path_of, read_chain_map, read_file, \
-    run_check, simulate
+from scan_common import CHAINS, cell_models, fail, macro_probes, macro_results, macro_verdict, \
+    path_of, read_chain_map, read_file, run_check, simulate
 
 DEFAULT_NETLIST = "build/volans/final.v"
 DEFAULT_REFERENCE = "build/volans/placed.v"
@@ -137,6 +137,27 @@ def parse_lines(lines, pattern):
 # Run
 # -----------------------------------------------------------------------------
 
+TIE_CELL = re.compile(r"^\s*sg13g2_tielo\s+\\?\S+\s*\(\s*\.L_LO\(\\?([^()\s]+)\s*\)\s*\);", re.M)
+
+
+def tied_flops(text, outside):
+    """Flops outside the chains that can never capture: spare flops, whose
+    clock and reset a tie cell holds low.  Any other flop outside the chains
+    stays, and fails the comparison with the chain map."""
+    low = set(TIE_CELL.findall(text))
+    tied = set()
+    for name in outside:
+        if not re.fullmatch(r"spare_\d+_flop\d+", name):
+            continue
+        match = re.search(r"^\s*sg13g2_s?dfrbpq?_\d\s+" + re.escape(name) + r"\s*\((.*?)\);", text, re.M | re.S)
+        pins = dict(re.findall(r"\.(\w+)\(\\?([^()\s]+)\s*\)", match.group(1))) if match else {}
+        if pins.get("CLK") in low and pins.get("RESET_B") in low:
+            tied.add(name)
+    if tied:
+        print(f"{len(tied)} spare flops outside the chains, clock and reset tied low")
+    return tied
+
+
 def main():
     netlist = sys.argv[1] if len(sys.argv) > 1 else DEFAULT_NETLIST
     reference = sys.argv[2] if len(sys.argv) > 2 else DEFAULT_REFERENCE
@@ -175,6 +196,8 @@ def main():
         fail(f"{reference} instantiates no memory")
     write_flop_tasks(reference_work, names, memories)
     held = set(re.findall(r"^\s*sg13g2_s?dfrbpq?_\d\s+\\?(\S+)\s", reference_text, re.M))
+    spares = tied_flops(reference_text, held - set(names))
+    held -= spares
     if held != set(names):
         fail(f"{reference} holds {len(held)} flops, {len(held - set(names))} of them outside the chain map, "
              f"and misses {len(set(names) - held)} of its {len(names)}")
@@ -193,9 +216,11 @@ def main():
 
     # Stitched netlist through its chains
     text = read_file(netlist, "netlist")
-    files = cell_models(work, text) + [path_of(netlist), path_of(TESTBENCH)]
+    macros, folders = macro_probes(work, text)
+    files = folders + cell_models(work, text) + [path_of(netlist), path_of(TESTBENCH)]
     plusargs = [f"+schedule={schedule_file}", f"+cycles={len(schedule)}"]
-    found = parse_lines(simulate(work, "volans_scan_capture_tb", files, plusargs), OUT_LINE)
+    lines = simulate(work, "volans_scan_capture_tb", files, plusargs)
+    found = parse_lines(lines, OUT_LINE)
     if [int(cycle) for cycle, _ in found] != list(range(len(schedule))):
         fail(f"the run printed {len(found)} of {len(schedule)} cycles, see {work}/sim.log")
     strobes = [bits for _, bits in found]
@@ -233,7 +258,10 @@ def main():
         print(f"mismatch in cycle {cycle} on scan_out[{chain}]: {seen} for {want} ({' '.join(map(str, token))})")
     figure = (f"{sum(compared)} captured bits and {passed_through} loaded bits unloaded "
               f"in {len(CAPTURE_GROUPS)} patterns, {len(mismatches)} mismatches")
-    if mismatches or min(changed) == 0:
+
+    accessed, macro_figure = macro_verdict(macro_results(lines, macros, f"{work}/sim.log"))
+    figure = f"{figure}, {macro_figure}"
+    if mismatches or min(changed) == 0 or accessed:
         fail(figure)
     return figure
 

@@ -53,6 +53,12 @@ module volans_scan_capture_tb;
   );
 
   // ---------------------------------------------------------------------------
+  // Macro monitor
+  // ---------------------------------------------------------------------------
+
+  `include "scan_macro_probes.svh"
+
+  // ---------------------------------------------------------------------------
   // Schedule
   // ---------------------------------------------------------------------------
 
@@ -144,6 +150,7 @@ module volans_scan_capture_tb;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       $display("OUT %0d %b", cycle, strobed[cycle]);
     end
+    report_macros();
     $finish;
   end
 

@@ -53,6 +53,12 @@ module volans_scan_shift_tb;
   );
 
   // ---------------------------------------------------------------------------
+  // Macro monitor
+  // ---------------------------------------------------------------------------
+
+  `include "scan_macro_probes.svh"
+
+  // ---------------------------------------------------------------------------
   // Patterns
   // ---------------------------------------------------------------------------
 
@@ -138,6 +144,7 @@ module volans_scan_shift_tb;
                chain, latency[chain], checked[chain], mismatches[chain], first_mismatch[chain]);
     end
     $display("SHIFT cycles %0d", cycles);
+    report_macros();
     $finish;
   end
 
