@@ -149,14 +149,16 @@ ECO2_VIEWS_VARS := VIEWS_DEF=$(ECO2)/final.def VIEWS_GDS=$(ECO2)/final.gds VIEWS
 eco2-views: eco2-final
 	$(MAKE) --no-print-directory views $(ECO2_VIEWS_VARS)
 
-ECO2_SCAN_VARS := SCAN_MAP=$(ECO2)/chain_map.txt SCAN_NETLIST=$(ECO2)/final.v SCAN_REFERENCE=$(ECO2)/scan_reference.v
+ECO2_SCAN_VARS := SCAN_MAP=$(ECO2)/chain_map.txt SCAN_NETLIST=$(ECO2)/final.v SCAN_REFERENCE=$(ECO2)/scan_reference.v \
+                  SCAN_MACROS_IDLE=1
+ECO1_SCAN_VARS := SCAN_MAP=$(ECO)/chain_map.txt SCAN_NETLIST=$(ECO)/final.v SCAN_REFERENCE=$(ECO)/scan_reference.v
 
 $(ECO2)/scan_reference.v: $(ECO2)/final.v eco/scan_reference.py
 	python3 eco/scan_reference.py $< $@
 
 # The layout checks read the final DEF, the reset check the synthesized
 # netlist and the BIST check the final netlist of the change
-eco2-checks: eco2-final $(ECO2)/scan_reference.v
+eco2-checks: eco2-final $(ECO2)/scan_reference.v $(ECO)/scan_reference.v
 	status=0; \
 	for check in $(ECO_DEF_CHECKS); do \
 	    $(MAKE) --no-print-directory check-$$check CHECK_INPUT=$(ECO2)/final.def CHECKS_BUILD=$(ECO2)/checks || status=1; done; \
@@ -166,13 +168,34 @@ eco2-checks: eco2-final $(ECO2)/scan_reference.v
 	$(SCAN_MAKE) chain-balance $(ECO2_SCAN_VARS) || status=1; \
 	SCAN_WORK=$(ECO2)/scan/shift $(SCAN_MAKE) scan-shift-sim $(ECO2_SCAN_VARS) || status=1; \
 	SCAN_WORK=$(ECO2)/scan/capture $(SCAN_MAKE) scan-capture-sim $(ECO2_SCAN_VARS) || status=1; \
+	$(SCAN_MAKE) scan-macro-idle-case || status=1; \
+	$(MAKE) --no-print-directory eco2-shift-ir-macros || status=1; \
+	exit $$status
+
+# Shift IR drop with the macros' clock edges and accesses as the shift
+# simulations count them, for release 1.2 (whose macros are not held) and
+# for the change
+.PHONY: eco2-shift-ir-macros
+eco2-shift-ir-macros:
+	status=0; \
+	SCAN_WORK=$(ECO2)/scan/shift_eco1 $(SCAN_MAKE) scan-shift-sim $(ECO1_SCAN_VARS) || status=1; \
+	$(MAKE) --no-print-directory check-shift-ir-drop CHECKS_BUILD=$(ECO2)/checks/macros_eco1 \
+	    CHECK_INPUT="$(ECO)/final.def -macro_accesses $(ECO2)/scan/shift_eco1/macro_accesses.txt" || status=1; \
+	$(MAKE) --no-print-directory check-shift-ir-drop CHECKS_BUILD=$(ECO2)/checks/macros \
+	    CHECK_INPUT="$(ECO2)/final.def -macro_accesses $(ECO2)/scan/shift/macro_accesses.txt" || status=1; \
 	exit $$status
 
 eco2-signoff: eco2-views
 	status=0; \
 	signoff run signoff/volans_eco2.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-eco2 || status=1; \
+	$(MAKE) --no-print-directory eco2-shift-crossings || status=1; \
 	$(MAKE) --no-print-directory -k eco2-checks || status=1; \
 	exit $$status
+
+# Shift paths between scan groups on the sign-off's layout of the change
+.PHONY: eco2-shift-crossings
+eco2-shift-crossings:
+	$(MAKE) --no-print-directory shift-crossings SIGNOFF_OUT=build/signoff-eco2 REPORTS=$(ECO2_REPORTS)
 
 # The frozen table names every cell that the stage removed; the committed
 # copy is compared with one written from the build
