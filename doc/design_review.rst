@@ -19,8 +19,9 @@ release 1.1 added R27 to R29. Functional change 2 (memories held in test
 mode and spare cells, Design Specification section 14) was reviewed on its
 specification text and RTL patch before the stage's first run, with RTL
 simulations and the cone script run on release 1.2's database, which added
-R30 to R37. Their fixes are still to be made, and a test named as to be
-written does not exist yet.
+R30 to R37. Their fixes are in the documents, the bench patch, the
+configuration and the scan checks of release 1.3; the two tests still
+named as to be written (R30, R31) do not exist.
 Each row gives the
 failing case, its severity, the fix now in the specification, and the
 bench run (``test=NAME``) or layout run that covers it. Bench runs are
@@ -339,8 +340,9 @@ The table lists every finding and where it stands.
      - Integration notes 7.5 state that a run cut by test mode is void: the
        host resets the chip, runs BIST again from step 1 and then writes
        the tables, since the macros hold a partial pattern.
-     - To be written: a bench run that raises ``test_mode`` during BIST,
-       resets the chip and runs BIST again (expects 0x00000002)
+     - Not covered: a bench run that raises ``test_mode`` during BIST,
+       resets the chip and runs BIST again (expects 0x00000002), is still
+       to be written; the bench has no free run
    * - R31
      - Leaving test mode with ``rst_n`` high, from a scan state with
        ``bist_en``, both ``bist_en_q`` and ``bist_en_qq`` flops, ``bist_men``
@@ -360,8 +362,8 @@ The table lists every finding and where it stands.
        exit. Integration notes 7.1 and section 14.1 state the exit order:
        clocks low, ``rst_n`` low, then ``test_mode`` and ``scan_en`` low,
        then ``clk_core`` started and ``rst_n`` released as in section 6.
-     - To be written: a netlist simulation that leaves capture in that
-       order and runs the BIST frames, with a macro idle monitor
+     - Not covered: a netlist simulation that leaves capture in that order
+       and then runs the BIST frames is still to be written
    * - R32
      - With every macro held in test mode, the 704 read data registers
        (2 x 64 sample buffer, 8 x 64 state, 32 ring, 32 delay table bits)
@@ -437,8 +439,9 @@ The table lists every finding and where it stands.
      - A macro idle monitor in the shift and capture simulations of the
        final netlist: every ``A_MEN``, ``A_BIST_MEN`` and ``A_BIST_EN`` low
        at every scan clock edge, seen to fail on release 1.2's netlist.
-     - To be written: scan shift and capture simulations of the final
-       netlist, macro idle monitor
+     - Scan shift and capture simulations of the final netlist, macro
+       monitor (``make eco2-checks``), and ``scan-macro-idle-case``, which
+       must fail on release 1.2's netlist
    * - R37
      - The change's sources take ``volans_eco2_bench.patch`` by wildcard, as
        R22 found for change 1, and ``eco/`` holds no such patch, so the
@@ -448,4 +451,5 @@ The table lists every finding and where it stands.
      - Serious
      - Both patches are named outright, so that a missing one stops the
        build, and the bench patch expects revision 2.
-     - Sign-off ``bench`` of ``volans_eco2`` (``make eco2-function``)
+     - Sign-off ``bench`` of ``volans_eco2`` (``make eco2-function``, in
+       CI); ``eco/volans_eco2_bench.patch`` expects revision 2

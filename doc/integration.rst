@@ -410,9 +410,34 @@ gate is held open, so the functional clocks have no effect. While
 ``scan_en`` is high every asynchronous reset is held inactive. With
 ``scan_en`` low, ``rst_n`` reaches the reset pins past the synchronizers,
 and ``spi_cs_n`` high resets the SPI frame logic. Both are therefore held
-inactive through capture. The macros hold no chain bit, and their wrappers
-disable them while ``test_mode`` is 1 unless BIST runs. ``scan_out`` is held
-low while ``test_mode`` is 0.
+inactive through capture. The macros hold no chain bit. From release 1.3
+on, each wrapper holds its macro's ``A_MEN``, ``A_BIST_MEN`` and
+``A_BIST_EN`` at 0 while ``test_mode`` is 1, so no macro is read or written
+in shift or capture, whatever the scan flops hold. ``A_CLK`` still follows
+the group's scan clock, and the macro keeps its contents and its outputs.
+In releases 1.1 and 1.2 only ``A_MEN`` is held, and the BIST port follows
+scan flops (section 9.3). ``scan_out`` is held low while ``test_mode`` is 0.
+
+The table gives each macro pin in each mode of release 1.3.
+
+.. table:: Macro pins by mode (release 1.3)
+
+   ===============================  ====================  ===================  ===================
+   Pin                              Functional            BIST                 Shift and capture
+   ===============================  ====================  ===================  ===================
+   ``A_CLK``                        ``clk_core``          ``clk_core``         Group's scan clock
+   ``A_MEN``                        Unit's access         0                    0
+   ``A_BIST_EN``                    0                     1 (BIST port)        0
+   ``A_BIST_MEN``                   0                     Controller's access  0
+   Address, data, mask, read/write  Unit's values         Controller's values  Scan flops' values,
+                                                                               taken by no macro
+   ===============================  ====================  ===================  ===================
+
+Test mode is left in this order, because the BIST guard's flops are scan
+flops without reset and could otherwise raise ``A_BIST_EN`` and
+``A_BIST_MEN`` in the same cycle (Design Review, R31): every clock low,
+``rst_n`` low, ``test_mode`` and ``scan_en`` low, ``clk_core`` started,
+then ``rst_n`` released as in section 6.
 
 7.2 Shift
 ---------
@@ -478,6 +503,13 @@ response.
 
 A pattern therefore takes 1,427 cycles, 28.54 us at 50 MHz. The project's
 capture simulation runs eight patterns, two for each group.
+
+The design has no bypass round the macros, so the 704 registers that take
+a macro's read data capture an output that test generation cannot know.
+They are masked: 256 bits in the patterns of group 0, 160 in those of
+groups 1 and 2, and 128 in those of group 3. From release 1.3 on the
+macros are idle in test mode and keep those outputs from the last
+functional access.
 
 7.4 Chains
 ----------
@@ -554,6 +586,12 @@ On a failure ``BIST_STATUS`` sets bit 2, and bits 16 to 27 name the failing
 macros as the Interface Specification, section 8, lists them. Instead of
 polling, the tester can set bit 3 of ``IRQ_ENABLE`` (0x0006) and wait for
 ``host_irq``. Every macro holds zeros after the test.
+
+A run that ``test_mode`` interrupts is void (Design Review, R30). In
+release 1.3 the macros stop at the rise of ``test_mode`` and the controller
+goes on from whatever shifting leaves in it, so ``BIST_STATUS`` may report
+every macro failing. The host resets the chip as in section 6 and runs the
+test again from step 1 before it writes the tables.
 
 The Interface Specification gives about 5,200 core cycles for the test,
 44.3 us at 117.5 MHz. In the BIST simulation of the final netlist of R010,

@@ -246,7 +246,7 @@ by writing 1.
    Address   Name                Access  Reset           Content
    ========  ==================  ======  ==============  ===============================================
    0x0000    ``ID``              RO      0x564F4C41      Chip identifier
-   0x0001    ``CONFIG``          RO      0x00013008      [7:0] lanes, [15:8] channels, [23:16] revision
+   0x0001    ``CONFIG``          RO      0x00023008      [7:0] lanes, [15:8] channels, [23:16] revision
    0x0002    ``CTRL``            RW      0x00000003      Control (4.1)
    0x0003    ``STATUS``          RO      --              Live status (4.2)
    0x0004    ``ERROR``           W1C     0               Sticky errors (4.3)
@@ -295,9 +295,10 @@ by writing 1.
    0x0041    ``BIST_STATUS``     RO      0               [0] busy, [1] done, [2] fail, [31:16] macro fails
    ========  ==================  ======  ==============  ===============================================
 
-``CONFIG`` reads 0x00013008 for eight lanes, with 48 channels, at design
-revision 1. The revision field reads 0 on release 1.1, which has no
-``PPS_DELAY``. There 0x0029 is unlisted, so a write is ignored and a read
+``CONFIG`` reads 0x00023008 for eight lanes, with 48 channels, at design
+revision 2 (release 1.3). The revision field reads 1 on release 1.2 and 0
+on release 1.1, which has no ``PPS_DELAY``. Revision 2 differs from
+revision 1 only in test mode, where every macro is held idle. There 0x0029 is unlisted, so a write is ignored and a read
 returns zero, and host software must check the revision before it relies
 on the register.
 A ``PPS_DELAY`` write moves both outputs at once. Section 7.5 gives the

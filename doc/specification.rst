@@ -855,15 +855,18 @@ cluster's number.
 
 Release 1.2 has 73,843 cells without fill, tap and decoupling cells, and
 its synthesis gives 62,103, so 1% is 620 to 740. Clusters stand on a grid
-of 250 um pitch over the core. A grid point that falls on a macro, inside
+of 250 um pitch over the core, whose points lie half a pitch in from the
+core's lower left corner. A grid point that falls on a macro, inside
 40 um of it (the pin-side halo, taken on every side) or in a placement
 blockage is left out. Inside the time scale, the register file, the SPI
 slave and the measurement unit, where late fixes are likeliest, a second
-grid offset by half a pitch doubles the density. Each unit's area is the
+grid offset by half a pitch (points at whole pitches from the corner)
+doubles the density. Each unit's area is the
 middle 90% of its named cells' places in each direction. Each cell is
 placed in the free site nearest its grid point, and no cell of release
-1.2 moves. On release 1.2's layout the grids give 49 clusters, 637 cells
-(0.86% of the placed cells, 1.03% of the synthesized ones).
+1.2 moves. On release 1.2's layout the grids give 49 clusters (37 on the
+first grid, 12 on the second), 637 cells (0.86% of the placed cells,
+1.03% of the synthesized ones).
 
 14.3 Stage
 ----------
