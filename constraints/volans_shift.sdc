@@ -91,8 +91,13 @@ foreach clock $scan_clocks {
 set clock_gates [get_cells -filter "ref_name =~ sg13g2_slgcp_*" *]
 set_max_delay 20.0 -ignore_clock_latency -to [get_pins -of_objects $clock_gates -filter "lib_pin_name == GATE"]
 
-# The macros hold no chain bit and drive only functional data pins.  Their
-# clocks, A_DLY and A_BIST_EN have no timing check.
-set macros [get_cells -filter "ref_name =~ RM_IHPSG13_1P_*" *]
-set macro_inputs [get_pins -of_objects $macros -filter "direction == input && lib_pin_name != A_CLK && lib_pin_name != A_BIST_CLK"]
-set_max_delay 20.0 -ignore_clock_latency -to [get_pins $macro_inputs -filter "lib_pin_name != A_DLY && lib_pin_name != A_BIST_EN"]
+# From release 1.3 the wrappers hold every macro's enables low in test mode,
+# which turns off the macros' input checks, so its configuration sets
+# volans_macros_idle first and the bound below is left out there.
+if {![info exists volans_macros_idle]} {
+    set macros [get_cells -filter "ref_name =~ RM_IHPSG13_1P_*" *]
+    set macro_inputs [get_pins -of_objects $macros -filter "direction == input && lib_pin_name != A_CLK && lib_pin_name != A_BIST_CLK"]
+    # The macros hold no chain bit and drive only functional data pins.
+    # Their clocks, A_DLY and A_BIST_EN have no timing check.
+    set_max_delay 20.0 -ignore_clock_latency -to [get_pins $macro_inputs -filter "lib_pin_name != A_DLY && lib_pin_name != A_BIST_EN"]
+}

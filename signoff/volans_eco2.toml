@@ -46,7 +46,7 @@ sdc  = ["constraints/volans_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/volans_shift.sdc"]
+sdc  = ["constraints/volans_shift_idle_macros.sdc", "constraints/volans_shift.sdc"]
 
 [[mode]]
 name = "capture"
