@@ -28,7 +28,9 @@ Design Specification.
 
 These notes are release 1.1 and, in section 9, release 1.2, which adds
 ``PPS_DELAY`` as a functional change on release 1.1's routed database with
-the same outline, pads and ports. Release 1.1's layout differs from
+the same outline, pads and ports, and in section 10 release 1.3, which
+holds the macros idle in test mode and adds spare cells on release 1.2's
+database, again with the same outline, pads and ports. Release 1.1's layout differs from
 release 1.0: the
 sample buffers stand turned at the west of the central band and the lane
 macros in new slots (Design Specification, section 9, run R013), and the
@@ -355,7 +357,8 @@ After the reset, ``CTRL`` reads 0x00000003. The sample path and the tracking
 engine are held in their soft resets, the outputs and the filter are off,
 and the time scale runs from zero. The host then starts the chip as follows.
 
-1. Read ``ID`` (0x564F4C41) and ``CONFIG`` (0x00003008) to check the link.
+1. Read ``ID`` (0x564F4C41) and ``CONFIG`` (0x00003008 in release 1.1,
+   0x00013008 in 1.2, 0x00023008 in 1.3) to check the link.
    The first frame after the reset is served.
 2. Run memory BIST here if it is wanted (section 7.5). It needs both soft
    resets held and leaves every macro holding zeros, so it must come before
@@ -640,8 +643,9 @@ except the removed gates of the changed cones stand where they stood.
   cycle after it; the outcomes of moves across a second boundary are those
   of the Interface Specification, section 7.5.
 - ``CONFIG[23:16]`` gives the design revision: 0 in release 1.1, 1 in
-  release 1.2. Host software that finds 1 may use ``PPS_DELAY``; on
-  release 1.1 the address reads 0 and a write is ignored.
+  release 1.2 and 2 in release 1.3. Host software that finds 1 or more
+  may use ``PPS_DELAY``; on release 1.1 the address reads 0 and a write is
+  ignored.
 
 With ``PPS_DELAY`` at 0 both outputs are those of release 1.1, cycle for
 cycle.
@@ -679,5 +683,76 @@ The memories' BIST port is not held in test mode (Design Review, R28):
 shifting can read and write the memories, from unknown contents after
 power-up. Test generation must take the memories' read data as unknown,
 as the project's capture simulation does; the registers that read them
-then give no expected response. The same holds for release 1.1.
+then give no expected response. The same holds for release 1.1. The macro
+monitor of the scan simulations counts, on release 1.2's final netlist,
+accesses of all 12 macros at 5,464 of 20,160 macro clock edges in shift
+and at 11,722 of 153,816 in capture. Release 1.3 closes the item (section
+10).
+
+10 Release 1.3
+==============
+
+Release 1.3 is release 1.2 with functional change 2 (Design Specification,
+section 14), made as a scripted stage on release 1.2's routed database. It
+is the last change to the base layers. In functional mode, memory BIST
+included, every port, register and macro pin behaves as in release 1.2,
+cycle for cycle, and ``CONFIG`` reads 0x00023008 (revision 2).
+
+10.1 Test mode
+--------------
+
+Every macro is idle in shift and capture: its wrapper holds ``A_MEN``,
+``A_BIST_MEN`` and ``A_BIST_EN`` at 0 while ``test_mode`` is 1 (section
+7.1). The macros keep their contents and outputs, and the 704 read data
+registers are masked as section 7.3 gives. Test mode must be left with
+``rst_n`` low (section 7.1), and a BIST run cut by test mode is void
+(section 7.5). The macro monitor of the project's scan simulations finds
+all 12 macros idle at every one of their clock edges on release 1.3's
+final netlist: 20,160 macro clock edges in shift and 153,816 in capture,
+none with an enable (R026's build).
+
+10.2 Spare cells
+----------------
+
+The layout holds 637 spare cells in 49 clusters (Design Specification,
+section 14.2). Each cluster has two ``sg13g2_nand2_1``, two
+``sg13g2_nor2_1``, two ``sg13g2_inv_2``, a ``sg13g2_buf_4``, a
+``sg13g2_mux2_1``, a ``sg13g2_a21o_1``, a ``sg13g2_sdfrbpq_1`` held in reset
+with its clock low, and three ``sg13g2_tielo`` that tie every input low.
+The outputs are open, and the names are ``spare_CLUSTER_ROLE`` (for example
+``spare_12_mux0``). ``make eco2-views`` writes their map,
+``build/volans_eco2/views/volans_spares.txt``, with each cell's name,
+type, cluster and centre. A metal-only fix disconnects the inputs that it
+uses from their tie net.
+
+10.3 Views
+----------
+
+``make eco2-views`` writes the views of section 2 into
+``build/volans_eco2/views/``, with the spare map, and the LEF abstract and
+the three Liberty models are committed under ``views/eco2/``. The LEF,
+the pad map and the chain map equal release 1.2's. The view reports of
+R026's build give the figures below.
+
+.. table:: Worst slack in the view reports of release 1.3 (R026's build)
+
+   =========  ===================  ==========  =========
+   Mode       Corner               Setup (ns)  Hold (ns)
+   =========  ===================  ==========  =========
+   ``func``   ``slow_1p08V_125C``  0.174       0.307
+   ``func``   ``fast_1p32V_m40C``  3.031       0.098
+   ``shift``  ``slow_1p08V_125C``  3.416       0.314
+   ``shift``  ``fast_1p32V_m40C``  4.127       0.098
+   =========  ===================  ==========  =========
+
+The functional IR drop is 0.79% (9.51 mV at 60.36 mW) and the shift IR
+drop 1.88% (22.52 mV at 169.99 mW), against 1.6% and 2%, as in release
+1.2. The view's shift analysis, like the own check, takes the timer's
+activity at the macros: one transition of ``A_CLK`` a cycle and the
+enables' probabilities propagated from the registers, since its
+``test_mode`` setting does not reach them. The own check with the macros'
+clock edges and accesses as the shift simulation counts them gives 1.83%
+for release 1.3 and 1.89% for release 1.2, whose macros the simulation
+finds accessed at 5,464 of 20,160 edges (an upper bound, since an unknown
+enable counts as an access).
 
