@@ -29,3 +29,18 @@ volans_eco1,setup_slack_ns,0.182944
 volans_eco1,synth_cells,61909
 volans_eco1,timed_endpoints,86548
 volans_eco1,wire_length_um,5.7723e+06
+volans_eco2,bench_block_cycles,24778
+volans_eco2,bench_channels,48
+volans_eco2,cell_area_um2,1.30245e+06
+volans_eco2,core_area_um2,3.78302e+06
+volans_eco2,die_area_um2,7.22406e+06
+volans_eco2,excepted_endpoints,3224
+volans_eco2,exceptions,30
+volans_eco2,hold_slack_ns,0.098203
+volans_eco2,max_delays_ns,47.02
+volans_eco2,period_ns,8.51
+volans_eco2,power_mw,48.6766
+volans_eco2,setup_slack_ns,0.174704
+volans_eco2,synth_cells,62059
+volans_eco2,timed_endpoints,84902
+volans_eco2,wire_length_um,5.81053e+06
