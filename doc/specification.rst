@@ -905,4 +905,6 @@ synthesized patch and the spare plan before the stage's first run:
 
 The cone figure comes from the cone script run on the two synthesized
 netlists (26 changed endpoints, 67 copied gates, 28 nets taken from the
-start database).
+start database). The stage runs the script on release 1.2's final
+netlist, where it copies 49 gates, and the sign-off counts 724 cells added
+and 759 nets rerouted (run R026).

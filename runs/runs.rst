@@ -248,6 +248,66 @@ of all modes and corners.
      - not run
      - 1.018
      - `018-release-1.2 <018-release-1.2.rst>`_
+   * - R023
+     - 1.1 rebuilt, clean clone of ebc9d29
+     - whole sign-off of ``volans`` with ``--release``, SIGNOFF PASS
+     - +0.856 (capture, slow)
+     - 0.000
+     - +0.097
+     - 2 tracks on the first route, 0 after
+     - 0 (router); 0 (decks)
+     - 1.008
+     - `019-release-1.3 <019-release-1.3.rst>`_
+   * - R024
+     - change 1 on R023's database
+     - whole sign-off of ``volans_eco1`` with ``--release``, SIGNOFF PASS
+     - +0.183 (func, slow)
+     - 0.000
+     - +0.097
+     - 1 track on the first update, 0 after
+     - 0 (router); 0 (decks)
+     - 1.018
+     - `019-release-1.3 <019-release-1.3.rst>`_
+   * - R025
+     - change 2 on R024's database, working tree of b5ebc05
+     - the change's stage, three cone scripts (a to c)
+     - +0.13 (the stage's estimate)
+     - not read
+     - +0.07
+     - 0 after 3 updates
+     - not run
+     - 1.020 (the patched RTL synthesized)
+     - `019-release-1.3 <019-release-1.3.rst>`_
+   * - R026
+     - change 2, commits 44f2715 (a) and f772064
+     - whole sign-off of ``volans_eco2`` with ``--record``; a failed on one exception
+     - +0.175 (func, slow)
+     - 0.000
+     - +0.098
+     - 0 on the first update, 0 after
+     - 0 (router); 0 (decks, extra rules too)
+     - 1.020
+     - `019-release-1.3 <019-release-1.3.rst>`_
+   * - R027
+     - change 2, release commit 87dd82a
+     - whole sign-off of ``volans_eco2`` with ``--release``, running
+     - +0.175 (func, slow)
+     - 0.000
+     - +0.098
+     - 0 on the first update, 0 after
+     - 0 (router); 0 (decks)
+     - 1.020
+     - `019-release-1.3 <019-release-1.3.rst>`_
+   * - R028
+     - change 2, sources only
+     - mutant draw on the changed units (``make eco2-mutants``)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 1.020
+     - `019-release-1.3 <019-release-1.3.rst>`_
 
 Cell area is the synthesized standard-cell area, without macros (0.833 mm2)
 and pads (1.037 mm2), and before the scan swap, which adds 0.156 mm2.
