@@ -333,14 +333,32 @@ at least +12.839 ns setup and +5.130 ns hold.
 ===========================
 
 At commit 87dd82a (the record's ``runs/signoff.csv`` committed), ``make
-eco2-signoff SIGNOFF_FLAGS=--release`` on the same build runs the
-change's whole sign-off with the release bars, the shift crossings and
-its own and scan checks. Beside it, ``volans`` and ``volans_eco1`` run
-again with ``--release`` at the same commit, since the shift constraints'
-text changed after R023 and R024. This section is written as the runs
-end.
+eco2-signoff SIGNOFF_FLAGS=--release`` on the same build redid no stage
+and ran the change's whole sign-off with the release bars (38 minutes; the
+kit's extra DRC rules are not run at a release of over 10,000 cells), the
+shift crossings and its own and scan checks, and ended with exit 0 after
+50 minutes::
 
+   PASS  equiv        6 of 6 items passed, 225 s
+   PASS  frozen       7 of 7 items passed, 370 s
+   PASS  slack        54 of 54 items passed, 911 s
+   PASS  exceptions   3 of 3 items passed, 1437 s
+   PASS  ir           2 of 2 items passed, 1600 s
+   PASS  drc          3 of 3 items passed, 1755 s
+   PASS  lvs          26 of 26 items passed, 1792 s
+   PASS  gatesim      24 of 24 items passed, 2101 s
+   PASS  mutants      2 of 2 items passed, 2246 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS volans_eco2: 32 passed; not applicable: levels, faults
 
+The report gives ``release: true``. Its figures are R026's, and every own
+and scan check line equals R026a's, the must-fail case on release 1.2's
+netlist included, as do the shift IR figures with the simulated macro
+activity (1.89% for release 1.2, 1.83% for release 1.3) and the shift
+crossings.
+
+@@FINAL11
 7 R028, mutants of change 2
 ===========================
 

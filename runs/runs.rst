@@ -290,7 +290,7 @@ of all modes and corners.
      - `019-release-1.3 <019-release-1.3.rst>`_
    * - R027
      - change 2, release commit 87dd82a
-     - whole sign-off of ``volans_eco2`` with ``--release``, running
+     - whole sign-off of ``volans_eco2`` with ``--release``, SIGNOFF PASS, release 1.3
      - +0.175 (func, slow)
      - 0.000
      - +0.098

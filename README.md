@@ -23,8 +23,8 @@ Release 1.3 (functional change 2: every macro held idle in test mode,
 revision 2 in `CONFIG`, 637 spare cells) is a scripted stage on release
 1.2's routed database (`make eco2-final`, Design Specification section 14).
 Its whole sign-off `signoff/volans_eco2.toml` ended in SIGNOFF PASS with
-`--record` (run R026); the run with `--release` at commit 87dd82a (run
-R027) had not ended when this was written. Its own and scan checks pass, among them the new macro monitor of the scan
+`--record` (run R026) and with `--release` at commit 87dd82a (run R027),
+and its own and scan checks pass, among them the new macro monitor of the scan
 simulations, which fails on release 1.2's netlist as it must. Releases 1.1 and 1.2 were
 rebuilt from a clean clone on the same build and passed their sign-offs
 with `--release` again (runs R023, R024). The figures below name the runs
@@ -34,7 +34,7 @@ that made them; the records are in `runs/`.
 
 Each target of the Design Specification, section 11, and each locked limit,
 with release 1.2's figure (run R020, repeated by R024) beside release
-1.3's (run R026).
+1.3's (run R026, repeated by R027).
 
 | Target | Limit | Release 1.2 | Release 1.3 | Check |
 |---|---|---|---|---|
@@ -84,7 +84,7 @@ patches in `eco/` and their own sign-off configurations.
 | 1.0 | first layout | 87ed191 | R011, R012 | SIGNOFF PASS, `--release` |
 | 1.1 | new macro slots, global route without overflow | 252f539 | R015 to R017; rebuilt R018, R023 | SIGNOFF PASS, `--release` |
 | 1.2 | `PPS_DELAY`, revision 1 (change 1) | 673e03f | R019 to R022; rebuilt R024 | SIGNOFF PASS, `--release` |
-| 1.3 | macros idle in test mode, revision 2, 637 spare cells (change 2) | 87dd82a | R025 to R028 | SIGNOFF PASS, `--record` (R026); `--release` running |
+| 1.3 | macros idle in test mode, revision 2, 637 spare cells (change 2) | 87dd82a | R025 to R028 | SIGNOFF PASS, `--release` |
 
 The records are [runs/016-release-1.1.rst](runs/016-release-1.1.rst),
 [runs/018-release-1.2.rst](runs/018-release-1.2.rst) and
