@@ -358,7 +358,9 @@ netlist included, as do the shift IR figures with the simulated macro
 activity (1.89% for release 1.2, 1.83% for release 1.3) and the shift
 crossings.
 
-@@FINAL11
+The sign-offs of ``volans`` and ``volans_eco1`` with ``--release`` at the
+same commit, run beside it with 3 jobs each, had not ended when this was
+written.
 7 R028, mutants of change 2
 ===========================
 
