@@ -358,9 +358,25 @@ netlist included, as do the shift IR figures with the simulated macro
 activity (1.89% for release 1.2, 1.83% for release 1.3) and the shift
 crossings.
 
-The sign-offs of ``volans`` and ``volans_eco1`` with ``--release`` at the
-same commit, run beside it with 3 jobs each, had not ended when this was
-written.
+Beside it, at the same commit and on the same build, the sign-offs of
+``volans`` and ``volans_eco1`` ran again with ``--release`` (3 jobs each,
+87 minutes), since the shift constraints' text changed after R023 and
+R024::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS volans: 31 passed; not applicable: frozen, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS volans_eco1: 32 passed; not applicable: levels, faults
+
+Both reports give ``release: true`` and the figures of R023 and R024
+(setup +0.856 ns and +0.183 ns, hold +0.097 ns, 1,716 cells added and
+4,255 nets rerouted by change 1). Release 1.1's scan simulations, which
+R023 ran with the scripts of ebc9d29, ran again with the release commit's
+scripts: 8 of 8 chains flushed and 20,638 captured bits without a
+mismatch, the macro monitor counting 5,460 and 11,900 accessed edges,
+which fails nothing for that release. So at commit 87dd82a all three
+releases pass their sign-offs with the release bars on one build, though
+no single ``make signoff`` from an empty build ran at that commit.
 7 R028, mutants of change 2
 ===========================
 

@@ -27,7 +27,8 @@ Its whole sign-off `signoff/volans_eco2.toml` ended in SIGNOFF PASS with
 and its own and scan checks pass, among them the new macro monitor of the scan
 simulations, which fails on release 1.2's netlist as it must. Releases 1.1 and 1.2 were
 rebuilt from a clean clone on the same build and passed their sign-offs
-with `--release` again (runs R023, R024). The figures below name the runs
+with `--release` again (runs R023, R024), and once more at commit 87dd82a
+beside R027. The figures below name the runs
 that made them; the records are in `runs/`.
 
 ## Targets
