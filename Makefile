@@ -356,3 +356,4 @@ include flow/views.mk
 # Functional change 1 on the release 1.1 database, and change 2 on its own
 include eco/eco1.mk
 include eco/eco2.mk
+include eco/eco3.mk

@@ -101,9 +101,10 @@ in soft reset (``CTRL.SMP_RST``).
 
 The samples cross into the core through a FIFO of 16 entries, which the core
 empties faster than ``smp_clk`` fills it. It can fill only if ``clk_core``
-stops while ``smp_clk`` runs, which is outside normal operation. When it is
-full, every further sample is dropped, and the 16 samples held are delivered
-in order once ``clk_core`` runs again. No status bit reports the loss.
+stops while ``smp_clk`` runs, which is outside normal operation, or while
+the sample path is held in reset (2.2). When it is full, every further
+sample is dropped, and the 16 samples held are delivered in order once
+``clk_core`` runs again. Each dropped sample sets ``ERROR.SMP_LOSS`` (4.3).
 
 2 Resets
 ========
@@ -246,7 +247,7 @@ by writing 1.
    Address   Name                Access  Reset           Content
    ========  ==================  ======  ==============  ===============================================
    0x0000    ``ID``              RO      0x564F4C41      Chip identifier
-   0x0001    ``CONFIG``          RO      0x00023008      [7:0] lanes, [15:8] channels, [23:16] revision
+   0x0001    ``CONFIG``          RO      0x00033008      [7:0] lanes, [15:8] channels, [23:16] revision
    0x0002    ``CTRL``            RW      0x00000003      Control (4.1)
    0x0003    ``STATUS``          RO      --              Live status (4.2)
    0x0004    ``ERROR``           W1C     0               Sticky errors (4.3)
@@ -295,12 +296,13 @@ by writing 1.
    0x0041    ``BIST_STATUS``     RO      0               [0] busy, [1] done, [2] fail, [31:16] macro fails
    ========  ==================  ======  ==============  ===============================================
 
-``CONFIG`` reads 0x00023008 for eight lanes, with 48 channels, at design
-revision 2 (release 1.3). The revision field reads 1 on release 1.2 and 0
-on release 1.1, which has no ``PPS_DELAY``. Revision 2 differs from
-revision 1 only in test mode, where every macro is held idle. There 0x0029 is unlisted, so a write is ignored and a read
-returns zero, and host software must check the revision before it relies
-on the register.
+``CONFIG`` reads 0x00033008 for eight lanes, with 48 channels, at design
+revision 3 (release 1.4). The revision field reads 2 on release 1.3, 1 on
+release 1.2 and 0 on release 1.1. Revision 3 adds ``ERROR.SMP_LOSS`` (4.3).
+Revision 2 differs from revision 1 only in test mode, where every macro is
+held idle. Release 1.1 has no ``PPS_DELAY``: there 0x0029 is unlisted, so a
+write is ignored and a read returns zero, and host software must check the
+revision before it relies on the register.
 A ``PPS_DELAY`` write moves both outputs at once. Section 7.5 gives the
 outcome of a write at a second boundary and of a write during a pulse.
 
@@ -353,7 +355,35 @@ filter.
    2      ``FILT_DROP``        A measurement was lost because the filter queue was full
    3      ``BIST_REFUSED``     A BIST start was refused (8)
    4      ``BIST_ACCESS``      The host accessed a macro while BIST ran
+   5      ``SMP_LOSS``         The sample FIFO dropped a sample (revision 3 and later)
    =====  ===================  ==============================================================
+
+``SMP_LOSS`` is set by every sample that the FIFO's write side drops, which
+it does on an ``smp_clk`` edge that finds the FIFO full. The write side
+sees the read pointer two ``smp_clk`` edges late, so it can drop a sample
+while the core side counts fewer than 16 entries. Every drop flips a flag in
+the sample domain, which reaches the core through a two-stage synchronizer.
+``ERROR.SMP_LOSS`` reads 1 three to four ``clk_core`` cycles after the
+``smp_clk`` edge that dropped the sample, ``IRQ_STATUS.ERROR`` one cycle
+later and ``host_irq``, where enabled, one cycle after that.
+
+``SMP_LOSS`` is cleared by a W1C write and by chip reset, and not by the
+sample-path reset. While ``CTRL.SMP_RST`` is 1 the core reads nothing from
+the FIFO, so the FIFO fills within 16 ``smp_clk`` periods and drops every
+further sample. It keeps dropping for up to three ``smp_clk`` periods after
+``SMP_RST`` falls, until the write side sees the first reads. Hence
+``SMP_LOSS`` is set after every sample-path reset that lasts longer than
+1 us, the one held from chip reset included. Host software clears it with
+a W1C write in any frame after the one that clears ``SMP_RST``, and from
+then on a set ``SMP_LOSS`` means that samples of the running stream were
+lost: every later sample of the block moved by one sample period (61.1 ns)
+against the time scale for each lost sample. The host then restarts the
+sample path (2.2) and discards the interval. A W1C write in the cycle in
+which a new drop arrives leaves the bit set, as for every ``ERROR`` bit.
+
+Chip reset clears the bit and the flag behind it. In test mode the bit and
+its flags are scan cells and hold no meaning; the chip reset that must
+precede the fall of ``test_mode`` (specification, section 10) clears them.
 
 4.4 Interrupts
 --------------

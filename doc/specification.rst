@@ -908,3 +908,90 @@ netlists (26 changed endpoints, 67 copied gates, 28 nets taken from the
 start database). The stage runs the script on release 1.2's final
 netlist, where it copies 49 gates, and the sign-off counts 724 cells added
 and 759 nets rerouted (run R026).
+
+15 Engineering change 3
+=======================
+
+Release 1.4 reports lost samples. It adds ``ERROR.SMP_LOSS`` (bit 5) and
+reads revision 3 in ``CONFIG[23:16]``, and it is the first metal-only
+change: release 1.3's base layers are taken as fixed, so every gate and
+register of the change is one of release 1.3's spare cells, and only
+metal and via layers change. Its patch ``eco/volans_eco3_rtl.patch`` is
+applied after the patches of releases 1.2 and 1.3 to a copy of the sources
+under ``build/volans_eco3/src``.
+
+15.1 Change
+-----------
+
+The sample FIFO drops a sample when an ``smp_clk`` edge finds its write
+side full. That side compares its write pointer with the read pointer as
+synchronized into the sample domain, which lags the core by two
+``smp_clk`` edges, so it can be full in its own view while the core counts
+fewer than 16 entries. A drop is therefore detected where it happens, on
+the write side:
+
+.. code-block:: systemverilog
+
+   assign overflow = push && full;               // volans_async_fifo
+
+   if (overflow) loss_toggle <= !loss_toggle;    // volans_sample_frontend, smp_clk
+
+``loss_toggle`` crosses into the register file through a two-stage
+synchronizer (``u_loss_sync``, ``clk_core``), and a third flop,
+``loss_seen``, holds the synchronized value of the cycle before. Their
+difference is the set term of ``ERROR[5]``, which the register file
+treats as every other ``ERROR`` bit: sticky, W1C with a new event winning
+over the clear, and part of ``|error`` in ``IRQ_STATUS.ERROR``. Drops come
+at most once per ``smp_clk`` period, which is more than seven core cycles,
+so each flip of the toggle is seen as a level for at least five cycles
+after the synchronizer and no drop is lost, however close drops follow
+each other.
+
+The bit sets three to four core cycles after the dropping ``smp_clk`` edge:
+up to one cycle until the synchronizer's first stage samples the toggle,
+one cycle to its second stage and one to ``ERROR[5]``. A second cycle of
+resolution, if the first stage goes metastable, makes it four.
+
+The bit is cleared by a W1C write and by chip reset, and the sample-path
+reset leaves it alone. Clearing it with the sample-path reset instead
+would not work with this FIFO. While ``CTRL.SMP_RST`` is 1 the read side
+holds its pointer at zero and the write side runs on, so the FIFO fills
+and drops samples within 1 us of any sample-path reset, the one held from
+chip reset included, and for up to three ``smp_clk`` periods after the
+reset's release (the read pointer's two synchronizer stages and the write
+edge). A bit cleared only by the reset would be set again by the reset
+itself and could never be cleared. With the W1C clear, host software
+clears the bit in any SPI frame after the one that releases ``SMP_RST``
+(frames last at least 2.8 us), and a bit set after that marks a loss in
+the running stream. No drop is masked in any state: the sample-domain
+toggle runs whenever ``rst_smp_n`` is high.
+
+Chip reset clears all five flops: ``loss_toggle`` through ``rst_smp_n``,
+the other four through the core reset. Both resets release with the toggle
+and the synchronizer at 0, so no false edge follows a reset. In test mode
+the five flops are scan cells like every other flop, their value has no
+meaning, and the chip reset that ends test mode (section 14.1) clears them
+before ``test_mode`` falls.
+
+Every other register, output and macro pin behaves as in release 1.3,
+cycle for cycle, in every mode. The macros stay idle in test mode, since
+no macro pin's logic changes.
+
+15.2 Crossing
+-------------
+
+``loss_toggle`` is the only new crossing, from ``smp_clk`` to ``clk_core``
+through ``u_loss_sync``, whose two flops are plain scan flops with the
+chip reset. Since each spare cluster holds one flop, the two stages stand
+in two clusters, and the wire between them counts against the resolution
+time. The mean time between failures is
+
+.. math::
+
+   \mathrm{MTBF} = \frac{e^{t_r / \tau}}{T_0 \, f_{clk} \, f_{data}}
+
+with ``f_clk`` = 117.5 MHz, ``f_data`` at most 16.368 MHz (a drop at every
+sample edge), and ``t_r`` the setup slack of the path from the first stage
+to the second at the slow corner. The kit gives no metastability data, so
+``tau`` = 50 ps and ``T_0`` = 100 ps are assumed, both larger than is usual
+for a 130 nm flop at 1.08 V.

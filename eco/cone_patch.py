@@ -111,6 +111,17 @@ class Netlist:
         self.memo = {}
         self.shared = None
 
+    # Spare cells are no part of the logic: their outputs drive nothing and
+    # their inputs sit on tie nets of their own
+    def drop_prefix(self, prefix):
+        for name in [name for name in self.insts if name.startswith(prefix)]:
+            cell, connections = self.insts.pop(name)
+            for pin, net in connections.items():
+                if self.drivers.get(net) == (name, pin):
+                    del self.drivers[net]
+                elif (name, pin) in self.loads.get(net, []):
+                    self.loads[net].remove((name, pin))
+
     @staticmethod
     def direction(pins_of, pin):
         if pin in pins_of:
@@ -772,6 +783,8 @@ def main():
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--prefix", default=PREFIX, help="start of the names of new cells and nets")
+    parser.add_argument("--spares", default=None,
+                        help="prefix of the start database's spare cells, which are left out of the old netlist")
     parser.add_argument("--layout-old", action="store_true",
                         help="the old netlist is a layout's: its named cells that the new netlist lacks "
                              "(repair buffers, clock and hold cells) are gates, not cone inputs")
@@ -781,6 +794,8 @@ def main():
     directions = read_directions(args.libs)
     old = Netlist(args.old, directions)
     new = Netlist(args.new, directions)
+    if args.spares:
+        old.drop_prefix(args.spares)
     if args.layout_old:
         named = {name for name in new.insts if not GENERATED.match(name)}
         old.shared = new.shared = {name for name in old.insts if not GENERATED.match(name)} & named
