@@ -101,10 +101,10 @@ in soft reset (``CTRL.SMP_RST``).
 
 The samples cross into the core through a FIFO of 16 entries, which the core
 empties faster than ``smp_clk`` fills it. It can fill only if ``clk_core``
-stops while ``smp_clk`` runs, which is outside normal operation, or while
-the sample path is held in reset (2.2). When it is full, every further
-sample is dropped, and the 16 samples held are delivered in order once
-``clk_core`` runs again. Each dropped sample sets ``ERROR.SMP_LOSS`` (4.3).
+stops while ``smp_clk`` runs, which is outside normal operation. When it is
+full, every further sample is dropped, and the 16 samples held are delivered
+in order once ``clk_core`` runs again. A dropped sample sets
+``ERROR.SMP_LOSS`` (4.3).
 
 2 Resets
 ========
@@ -355,35 +355,32 @@ filter.
    2      ``FILT_DROP``        A measurement was lost because the filter queue was full
    3      ``BIST_REFUSED``     A BIST start was refused (8)
    4      ``BIST_ACCESS``      The host accessed a macro while BIST ran
-   5      ``SMP_LOSS``         The sample FIFO dropped a sample (revision 3 and later)
+   5      ``SMP_LOSS``         The sample FIFO dropped a sample since the sample path's reset (revision 3 and later); read only
    =====  ===================  ==============================================================
 
-``SMP_LOSS`` is set by every sample that the FIFO's write side drops, which
-it does on an ``smp_clk`` edge that finds the FIFO full. The write side
-sees the read pointer two ``smp_clk`` edges late, so it can drop a sample
-while the core side counts fewer than 16 entries. Every drop flips a flag in
-the sample domain, which reaches the core through a two-stage synchronizer.
-``ERROR.SMP_LOSS`` reads 1 three to four ``clk_core`` cycles after the
-``smp_clk`` edge that dropped the sample, ``IRQ_STATUS.ERROR`` one cycle
-later and ``host_irq``, where enabled, one cycle after that.
+``SMP_LOSS`` reports that the FIFO's write side dropped a sample, which it
+does on an ``smp_clk`` edge that finds the FIFO full. The write side sees
+the read pointer two ``smp_clk`` edges late, so it can drop a sample while
+the core side counts fewer than 16 entries. Every drop is flagged, whether
+``clk_core`` runs or not. The first drop sets a flag in the sample domain,
+which holds until the sample domain is reset and reaches the register file
+through a two-stage synchronizer. ``ERROR.SMP_LOSS`` reads 1 from the second
+or third ``clk_core`` edge after the ``smp_clk`` edge that dropped the
+sample, ``IRQ_STATUS.ERROR`` from the edge after that and ``host_irq``,
+where enabled, from the next. While ``clk_core`` is stopped the bit cannot
+change, and it reads 1 two edges after the clock starts again.
 
-``SMP_LOSS`` is cleared by a W1C write and by chip reset, and not by the
-sample-path reset. While ``CTRL.SMP_RST`` is 1 the core reads nothing from
-the FIFO, so the FIFO fills within 16 ``smp_clk`` periods and drops every
-further sample. It keeps dropping for up to three ``smp_clk`` periods after
-``SMP_RST`` falls, until the write side sees the first reads. Hence
-``SMP_LOSS`` is set after every sample-path reset that lasts longer than
-1 us, the one held from chip reset included. Host software clears it with
-a W1C write in any frame after the one that clears ``SMP_RST``, and from
-then on a set ``SMP_LOSS`` means that samples of the running stream were
-lost: every later sample of the block moved by one sample period (61.1 ns)
-against the time scale for each lost sample. The host then restarts the
-sample path (2.2) and discards the interval. A W1C write in the cycle in
-which a new drop arrives leaves the bit set, as for every ``ERROR`` bit.
-
-Chip reset clears the bit and the flag behind it. In test mode the bit and
-its flags are scan cells and hold no meaning; the chip reset that must
-precede the fall of ``test_mode`` (specification, section 10) clears them.
+Once set, ``SMP_LOSS`` stays 1 until the sample path is reset. A write to
+``ERROR`` leaves it unchanged, and ``IRQ_STATUS.ERROR`` is set again in each
+cycle while it is 1. Every later sample of the running block has moved by
+one sample period (61.1 ns) against the time scale for each sample lost, so
+the host must restart the sample path and discard the interval: setting
+``CTRL.SMP_RST`` resets the FIFO and the flag at once, and ``SMP_LOSS`` reads
+0 from the second ``clk_core`` edge after that write. It stays 0 while the
+reset is held, and no sample is dropped after the release until the FIFO
+fills again. Chip reset clears it too. In test mode the flag and its
+synchronizer are scan cells and hold no meaning; the chip reset that must
+precede the fall of ``test_mode`` (specification, section 14.1) clears them.
 
 4.4 Interrupts
 --------------

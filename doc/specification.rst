@@ -928,50 +928,45 @@ side full. That side compares its write pointer with the read pointer as
 synchronized into the sample domain, which lags the core by two
 ``smp_clk`` edges, so it can be full in its own view while the core counts
 fewer than 16 entries. A drop is therefore detected where it happens, on
-the write side:
+the write side, and held there as a level:
 
 .. code-block:: systemverilog
 
-   assign overflow = push && full;               // volans_async_fifo
+   assign overflow = push && full;        // volans_async_fifo
 
-   if (overflow) loss_toggle <= !loss_toggle;    // volans_sample_frontend, smp_clk
+   if (overflow) loss <= 1'b1;            // volans_sample_frontend, smp_clk,
+                                          // cleared by rst_smp_n alone
 
-``loss_toggle`` crosses into the register file through a two-stage
-synchronizer (``u_loss_sync``, ``clk_core``), and a third flop,
-``loss_seen``, holds the synchronized value of the cycle before. Their
-difference is the set term of ``ERROR[5]``, which the register file
-treats as every other ``ERROR`` bit: sticky, W1C with a new event winning
-over the clear, and part of ``|error`` in ``IRQ_STATUS.ERROR``. Drops come
-at most once per ``smp_clk`` period, which is more than seven core cycles,
-so each flip of the toggle is seen as a level for at least five cycles
-after the synchronizer and no drop is lost, however close drops follow
-each other.
+``loss`` crosses into the register file through a two-stage synchronizer
+(``u_loss_sync``, ``clk_core``), whose output is read as ``ERROR[5]`` and
+joins ``|error`` in the set term of ``IRQ_STATUS.ERROR``. A flag that
+toggled on each drop would lose an even number of drops made while
+``clk_core`` is stopped, which is the very case that fills the FIFO, and a
+sample-domain reset of a toggle at 1 would read as a drop (Design Review,
+R40). A level has neither fault and takes three flops instead of five.
 
-The bit sets three to four core cycles after the dropping ``smp_clk`` edge:
-up to one cycle until the synchronizer's first stage samples the toggle,
-one cycle to its second stage and one to ``ERROR[5]``. A second cycle of
-resolution, if the first stage goes metastable, makes it four.
+The bit reads 1 from the second or third core edge after the dropping
+``smp_clk`` edge: the synchronizer's first stage takes the flag at the
+first edge that meets its setup time, and its second stage one edge later.
 
-The bit is cleared by a W1C write and by chip reset, and the sample-path
-reset leaves it alone. Clearing it with the sample-path reset instead
-would not work with this FIFO. While ``CTRL.SMP_RST`` is 1 the read side
-holds its pointer at zero and the write side runs on, so the FIFO fills
-and drops samples within 1 us of any sample-path reset, the one held from
-chip reset included, and for up to three ``smp_clk`` periods after the
-reset's release (the read pointer's two synchronizer stages and the write
-edge). A bit cleared only by the reset would be set again by the reset
-itself and could never be cleared. With the W1C clear, host software
-clears the bit in any SPI frame after the one that releases ``SMP_RST``
-(frames last at least 2.8 us), and a bit set after that marks a loss in
-the running stream. No drop is masked in any state: the sample-domain
-toggle runs whenever ``rst_smp_n`` is high.
+The bit clears only with the sample-path reset, or chip reset. The sample
+domain's reset ``rst_smp_n`` is asserted at once by ``CTRL.SMP_RST`` (and
+by ``rst_n``), and it clears both sides of the FIFO and the flag, so the
+bit reads 0 two core edges after the write that sets ``SMP_RST``. A W1C
+clear was not chosen, for two reasons. A loss moves every later sample of
+the block against the time scale, and only a restart of the sample path
+ends that interval, so a bit that the host could clear without the restart
+would hide a slip that is still in the data. And a clear from the core
+would need a second crossing back into the sample domain, with its own
+handshake and flops. No drop is masked: the flag is set by every drop
+while ``rst_smp_n`` is high, and while it is low the FIFO is held empty and
+drops nothing.
 
-Chip reset clears all five flops: ``loss_toggle`` through ``rst_smp_n``,
-the other four through the core reset. Both resets release with the toggle
-and the synchronizer at 0, so no false edge follows a reset. In test mode
-the five flops are scan cells like every other flop, their value has no
-meaning, and the chip reset that ends test mode (section 14.1) clears them
-before ``test_mode`` falls.
+Chip reset clears all three flops: ``loss`` through ``rst_smp_n``, the
+synchronizer through the core reset. In test mode ``CTRL.SMP_RST`` has no
+effect on ``rst_smp_n``, the three flops are scan cells like
+every other flop and their value has no meaning, and the chip reset that
+ends test mode (section 14.1) clears them before ``test_mode`` falls.
 
 Every other register, output and macro pin behaves as in release 1.3,
 cycle for cycle, in every mode. The macros stay idle in test mode, since
@@ -980,18 +975,19 @@ no macro pin's logic changes.
 15.2 Crossing
 -------------
 
-``loss_toggle`` is the only new crossing, from ``smp_clk`` to ``clk_core``
-through ``u_loss_sync``, whose two flops are plain scan flops with the
-chip reset. Since each spare cluster holds one flop, the two stages stand
-in two clusters, and the wire between them counts against the resolution
-time. The mean time between failures is
+``loss`` is the only new crossing, from ``smp_clk`` to ``clk_core`` through
+``u_loss_sync``, whose two flops are plain scan flops with the chip reset.
+Since each spare cluster holds one flop, the two stages stand in two
+clusters, and the wire between them counts against the resolution time.
+The mean time between failures is
 
 .. math::
 
    \mathrm{MTBF} = \frac{e^{t_r / \tau}}{T_0 \, f_{clk} \, f_{data}}
 
-with ``f_clk`` = 117.5 MHz, ``f_data`` at most 16.368 MHz (a drop at every
-sample edge), and ``t_r`` the setup slack of the path from the first stage
-to the second at the slow corner. The kit gives no metastability data, so
-``tau`` = 50 ps and ``T_0`` = 100 ps are assumed, both larger than is usual
-for a 130 nm flop at 1.08 V.
+with ``f_clk`` = 117.5 MHz, ``f_data`` at most 16.368 MHz (a change at
+every sample edge; the flag changes far less often, once per reset), and
+``t_r`` the setup slack of the path from the first stage to the second at
+the slow corner. The kit gives no metastability data, so ``tau`` = 50 ps
+and ``T_0`` = 100 ps are assumed, both larger than is usual for a 130 nm
+flop at 1.08 V.

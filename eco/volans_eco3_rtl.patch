@@ -36,43 +36,23 @@ diff -ru a/rtl/volans_core.sv b/rtl/volans_core.sv
    logic                clk_spi;
    logic                rst_core_n;
    logic                rst_smp_n;
-+  logic                smp_loss_toggle;
++  logic                smp_loss;
    logic                rst_spi_n;
    logic                rst_frame_n;
  
-@@ -191,16 +192,17 @@
-   // ---------------------------------------------------------------------------
- 
-   volans_sample_frontend u_smpfe (
--    .clk_smp   (clk_smp),
--    .rst_smp_n (rst_smp_n),
--    .smp_data  (smp_data),
--    .clk       (clk_group[0]),
--    .rst_n     (rst_core_n),
--    .smp_rst   (smp_rst),
--    .test_mode (test_mode),
--    .pop       (fifo_pop),
--    .empty     (fifo_empty),
--    .data      (fifo_data)
-+    .clk_smp     (clk_smp),
-+    .rst_smp_n   (rst_smp_n),
-+    .smp_data    (smp_data),
-+    .loss_toggle (smp_loss_toggle),
-+    .clk         (clk_group[0]),
-+    .rst_n       (rst_core_n),
-+    .smp_rst     (smp_rst),
-+    .test_mode   (test_mode),
-+    .pop         (fifo_pop),
-+    .empty       (fifo_empty),
-+    .data        (fifo_data)
-   );
- 
-   volans_sample_buffer #(
+@@ -194,6 +195,7 @@
+     .clk_smp   (clk_smp),
+     .rst_smp_n (rst_smp_n),
+     .smp_data  (smp_data),
++    .loss      (smp_loss),
+     .clk       (clk_group[0]),
+     .rst_n     (rst_core_n),
+     .smp_rst   (smp_rst),
 @@ -503,6 +505,7 @@
      .filt_drop       (filt_drop),
      .bist_refused    (bist_refused),
      .bist_access     (access_measure | access_filter | (|access_lane)),
-+    .smp_loss_toggle (smp_loss_toggle),
++    .smp_loss        (smp_loss),
      .filt_update     (filt_update),
      .bist_done       (bist_done),
      .pps_event       (pps_event),
@@ -83,7 +63,7 @@ diff -ru a/rtl/volans_regfile.sv b/rtl/volans_regfile.sv
    input  logic               filt_drop,
    input  logic               bist_refused,
    input  logic               bist_access,
-+  input  logic               smp_loss_toggle,
++  input  logic               smp_loss,
    input  logic               filt_update,
    input  logic               bist_done,
    input  logic               pps_event,
@@ -96,69 +76,44 @@ diff -ru a/rtl/volans_regfile.sv b/rtl/volans_regfile.sv
  
    typedef enum logic [1:0] {
      ST_IDLE,
-@@ -100,14 +101,16 @@
-   logic                own_write;
- 
-   logic [4:0]          ctrl;
--  logic [4:0]          error;
-+  logic [5:0]          error;
-   logic [4:0]          irq_status;
-   logic [4:0]          irq_enable;
-   logic [9:0]          dump_irq_level;
-   logic [CHANNELS-1:0] enable_bits;
+@@ -108,6 +109,7 @@
    logic [CHANNELS-1:0] restart_bits;
    logic [CHANNELS-1:0] stale_bits;
--  logic [4:0]          error_set;
-+  logic [5:0]          error_set;
+   logic [4:0]          error_set;
 +  logic                loss_sync;
-+  logic                loss_seen;
    logic [4:0]          irq_set;
  
    // ---------------------------------------------------------------------------
-@@ -226,7 +229,7 @@
+@@ -226,7 +228,7 @@
        ADDR_CONFIG:         own_rdata = {8'd0, REVISION, CHANS_8, LANES_8};
        ADDR_CTRL:           own_rdata = {27'd0, ctrl};
        ADDR_STATUS:         own_rdata = {28'd0, ring_empty, lanes_busy, filt_busy, bist_busy};
 -      ADDR_ERROR:          own_rdata = {27'd0, error};
-+      ADDR_ERROR:          own_rdata = {26'd0, error};
++      ADDR_ERROR:          own_rdata = {26'd0, loss_sync, error};
        ADDR_IRQ_STATUS:     own_rdata = {27'd0, irq_status};
        ADDR_IRQ_ENABLE:     own_rdata = {27'd0, irq_enable};
        ADDR_DUMP_IRQ_LEVEL: own_rdata = {22'd0, dump_irq_level};
-@@ -244,7 +247,24 @@
-   // Control, errors and interrupts
-   // ---------------------------------------------------------------------------
+@@ -246,10 +248,19 @@
  
--  assign error_set = {bist_access, bist_refused, filt_drop, record_overrun, dump_overflow};
-+  // Sample loss, from the front end's toggle
+   assign error_set = {bist_access, bist_refused, filt_drop, record_overrun, dump_overflow};
+ 
++  // Sample loss, a level from the sample domain that the sample-path reset
++  // clears; it is read as ERROR[5] and takes no W1C
 +  volans_sync u_loss_sync (
 +    .clk   (clk),
 +    .rst_n (rst_n),
-+    .d     (smp_loss_toggle),
++    .d     (smp_loss),
 +    .q     (loss_sync)
 +  );
 +
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      loss_seen <= 1'b0;
-+    end else begin
-+      loss_seen <= loss_sync;
-+    end
-+  end
-+
-+  assign error_set = {loss_sync ^ loss_seen, bist_access, bist_refused, filt_drop, record_overrun,
-+                      dump_overflow};
- 
    assign irq_set = {pps_event,
                      bist_done,
-@@ -273,7 +293,7 @@
+                     filt_update,
+-                    |error,
++                    |error || loss_sync,
+                     (dump_irq_level != 10'd0) && (dump_level >= dump_irq_level)};
  
-       // W1C, a new event wins over the clear
-       if (own_write && unit_addr == ADDR_ERROR) begin
--        error <= (error & ~unit_wdata[4:0]) | error_set;
-+        error <= (error & ~unit_wdata[5:0]) | error_set;
-       end else begin
-         error <= error | error_set;
-       end
+   always_ff @(posedge clk or negedge rst_n) begin
 diff -ru a/rtl/volans_sample_frontend.sv b/rtl/volans_sample_frontend.sv
 --- a/rtl/volans_sample_frontend.sv
 +++ b/rtl/volans_sample_frontend.sv
@@ -166,24 +121,23 @@ diff -ru a/rtl/volans_sample_frontend.sv b/rtl/volans_sample_frontend.sv
    input  logic       clk_smp,
    input  logic       rst_smp_n,
    input  logic [7:0] smp_data,
-+  output logic       loss_toggle,
++  output logic       loss,
  
    // Core domain
    input  logic       clk,
-@@ -44,17 +45,31 @@
+@@ -44,17 +45,30 @@
    // Crossing into the core
    // ---------------------------------------------------------------------------
  
-+  // Each dropped sample flips the toggle, which the register file takes
-+  // through a two-stage synchronizer. Drops come at most once a sample
-+  // period, several core cycles apart, so no flip is missed.
++  // A dropped sample sets the flag, and only the sample domain's reset clears
++  // it. A level, unlike a toggle, keeps every drop while clk_core is stopped.
 +  logic overflow;
 +
 +  always_ff @(posedge clk_smp or negedge rst_smp_n) begin
 +    if (!rst_smp_n) begin
-+      loss_toggle <= 1'b0;
++      loss <= 1'b0;
 +    end else if (overflow) begin
-+      loss_toggle <= !loss_toggle;
++      loss <= 1'b1;
 +    end
 +  end
 +

@@ -191,9 +191,9 @@ reason = "SPI request and acknowledge toggles, two stages each"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core.u_smpfe.loss_toggle"]
+from   = ["u_core.u_smpfe.loss"]
 to     = ["u_core.u_regs.u_loss_sync.stage"]
-reason = "the sample-loss toggle flips at most once a sample period and reaches the register file through two stages"
+reason = "the sample-loss flag is a level that only the sample domain's reset clears, taken by the register file through two stages"
 
 [[crossing]]
 scheme = "qualified"
