@@ -17,6 +17,9 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_ENV    := PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) THREADS=$(THREADS)
 # usage: $(SYNTH_CMD) OUT_DIR SDC RTL_FILES..
 SYNTH_CMD     = $(SYNTH_ENV) $(GATESYN) $(SYNTH_SCRIPT)
+# usage: $(SPARE_MAP_CMD) PATCH.v OUT.v CELLS..
+SPARE_MAP_SCRIPT := tools/spare_map.tcl
+SPARE_MAP_CMD     = PLATFORM_DIR=$(PLATFORM_DIR) $(GATESYN) $(SPARE_MAP_SCRIPT)
 
 # -----------------------------------------------------------------------------
 # Place and route
@@ -56,6 +59,11 @@ PICTURE_CMD   = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -threads $(THREAD
 # -----------------------------------------------------------------------------
 
 POPPY        := poppy
+# usage: $(BENCH_SIM_CMD) [$(BENCH_SIM_GATES)] $(BENCH_SIM_FILES) FILES.f PLUSARGS; the testbench top
+# at the bench's time scale, and for a netlist the kit's cell models without delays
+BENCH_SIM_CMD    = $(POPPY) sim --threads $(THREADS) --timescale 1ns/1ps --top volans_tb
+BENCH_SIM_GATES := -nospecify
+BENCH_SIM_FILES := -f
 
 # -----------------------------------------------------------------------------
 # Equivalence
