@@ -357,3 +357,4 @@ include flow/views.mk
 include eco/eco1.mk
 include eco/eco2.mk
 include eco/eco3.mk
+include eco/eco3_bench.mk

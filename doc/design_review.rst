@@ -21,7 +21,12 @@ specification text and RTL patch before the stage's first run, with RTL
 simulations and the cone script run on release 1.2's database, which added
 R30 to R37. Their fixes are in the documents, the bench patch, the
 configuration and the scan checks of release 1.3; the two tests still
-named as to be written (R30, R31) do not exist.
+named as to be written (R30, R31) do not exist. Functional change 3
+(``ERROR.SMP_LOSS``, Design Specification section 15) was reviewed on its
+specification text and RTL patch before the spare mapping ran, with RTL
+simulations of the sample front end and register file, the change's bench
+and release 1.3's final netlist, DEF and chain map, which added R38 to
+R45. Their fixes are proposed, not yet made.
 Each row gives the
 failing case, its severity, the fix now in the specification, and the
 bench run (``test=NAME``) or layout run that covers it. Bench runs are
@@ -453,3 +458,155 @@ The table lists every finding and where it stands.
        build, and the bench patch expects revision 2.
      - Sign-off ``bench`` of ``volans_eco2`` (``make eco2-function``, in
        CI); ``eco/volans_eco2_bench.patch`` expects revision 2
+   * - R38
+     - Section 15.1 of the Design Specification and sections 1.3 and 4.3 of the
+       Interface Specification say that during ``CTRL.SMP_RST`` the read
+       side holds its pointer while the write side runs on, so the FIFO
+       fills, drops for up to three periods after the release and sets
+       ``SMP_LOSS`` after every reset longer than 1 us. In the RTL
+       ``SMP_RST`` also asserts ``rst_smp_n`` (``volans_clkrst``), which
+       holds sample capture, the write pointer and ``loss_toggle`` in reset.
+       An RTL simulation of the front end, register file and reset block
+       held ``SMP_RST`` for 5 us from chip reset: no push and no drop during
+       the reset, none in the 3 us after it, the first sample delivered was
+       97 with 99 at the pad, and ``ERROR`` read 0. The workload run also
+       reads ``ERROR`` 0 after its start. A bench written from the text
+       expects 0x20 and fails, and the choice of the W1C clear in section
+       15.1 is derived from the false premise.
+     - Serious
+     - Sections 1.3, 4.3 and 15.1 state what the RTL does: the sample-path
+       reset holds the whole sample domain in reset and releases it through
+       its synchronizer, both sides of the FIFO are empty, and no sample is
+       dropped during the reset or after it. The clear is derived again
+       (R40). Section 2.2 is already correct.
+     - Not covered: a ``test=sample_reset`` item that reads ``ERROR`` 0
+       after the hold from chip reset and after a reset in mid-stream
+   * - R39
+     - ``make eco3-function`` fails: ``test=sample_reset`` reads
+       ``ERROR`` 0x00000020 after its seven clock stops (10 samples
+       dropped at each) and expects 0 (20 of 21 bench items pass). The
+       change has no bench patch, ``eco3.mk`` takes
+       ``volans_eco3_bench.patch`` by wildcard as R22 and R37 found for
+       the earlier changes, no run checks the new bit, its latency, the W1C
+       race or the interrupt, and the model does not know the bit. The
+       bench takes 39 s of its 40 s limit.
+     - Serious
+     - The bench patch is named outright in ``eco3.mk``. It makes
+       ``clock_stops`` expect ``SMP_LOSS`` after each stop and clears it,
+       and checks the set edge, ``IRQ_STATUS.ERROR``, ``host_irq`` and a
+       W1C in the set cycle inside the existing runs, since no time is
+       left for a new one.
+     - Sign-off ``bench`` of ``volans_eco3`` (``make eco3-function``),
+       failing now
+   * - R40
+     - A toggle loses the count of flips while ``clk_core`` is stopped. In
+       RTL simulation ``clk_core`` stopped, the FIFO filled and dropped 10
+       samples, ``smp_clk`` stopped and ``clk_core`` ran again: the toggle
+       was back at 0 and ``ERROR`` read 0 two microseconds later. The bit
+       set only when ``smp_clk`` resumed and the write side, still seeing
+       a full FIFO, dropped two more samples from an empty one. A
+       sample-path or chip reset before that leaves the 10 drops
+       unflagged. The toggle is also on ``rst_smp_n``, so asserting
+       ``SMP_RST`` with the toggle at 1 sets ``SMP_LOSS`` with no drop
+       (simulated: set 174 core edges after the last drop), against
+       section 15.1's "no false edge follows a reset".
+     - Serious
+     - The sample-domain flop becomes a sticky flag, set by
+       ``push && full`` and cleared by ``rst_smp_n``, and ``ERROR[5]``
+       reads its synchronized level, so the bit clears only with the
+       sample-path reset or chip reset, the requirement's second choice,
+       which R38 makes workable. No drop is then lost to parity, the host
+       restarts the sample path after a loss in any case, and the change
+       needs three flops instead of five (set term: one ``a21o`` and one
+       inverter on the existing ``~full`` net of the FIFO). Sections 4.3
+       and 15.1 give the choice and its reason.
+     - Not covered: a bench item that stops both clocks with an even
+       number of drops and expects the bit after ``clk_core`` restarts
+   * - R41
+     - Sections 4.3 and 15.1 give the set latency as three to four core
+       cycles after the dropping ``smp_clk`` edge. In RTL simulation of 11
+       first drops the bit rose on the third ``clk_core`` edge after the
+       drop, 2.08 to 2.60 periods after it, as the text's own count (up to
+       one cycle, then one and one) gives. While ``clk_core`` is stopped
+       no bound holds (R40).
+     - Minor
+     - The latency is given in edges: ``ERROR[5]`` on the third
+       ``clk_core`` edge after the dropping edge, the fourth if the first
+       stage resolves late, ``IRQ_STATUS.ERROR`` on the next edge and
+       ``host_irq`` on the one after. A drop during a clock stop is
+       flagged on the third edge after ``clk_core`` restarts (with R40).
+     - Not covered: the bench item of R39 that times the set edge
+   * - R42
+     - The cases below hold in RTL simulation of the patch. Drops the
+       core never sees as a full FIFO: after a stall of the reads, the
+       write side dropped at core-side counts of 11, 9, 4 and 2, and
+       after ``smp_clk`` resumed at a count of 0; each drop set the bit.
+       A W1C write whose decode cycle met the set term left the bit set,
+       one a cycle earlier also, and one a cycle later cleared it. Chip
+       reset with the bit set cleared all five flops and no set followed
+       the release. Entering test mode kept the bit, and the exit order of
+       section 14.1 (``rst_n`` low before ``test_mode`` falls) cleared it
+       with no set after the release.
+     - None
+     - None needed.
+     - Not covered: bench items for the W1C race and for chip reset with
+       a drop pending (with R39)
+   * - R43
+     - Each used flop joins a chain after the nearest flop of its branch.
+       The last flop of chain 7 is ``u_regs.unit_sel[7]``, a
+       register-file flop, so the first synchronizer stage can become the
+       end of chain 7, which section 10 forbids, and a ``sdfrbpq_1`` would
+       then drive the route to ``scan_out[7]``. Section 15 names no chain
+       or position, and section 4.3 of the Interface Specification cites
+       section 10 for the reset that ends test mode, which section 14.1
+       gives. Chains hold 1,329 to 1,423 flops, so one flop in group 0 and
+       four in group 3 leave them within 7% of one another.
+     - Minor
+     - Section 15 names the chains (the sample-domain flop in group 0,
+       the register-file flops in chains 6 and 7), inserts a new flop
+       before a chain's last flop, never after it, and gives the new
+       lengths. The citation becomes section 14.1.
+     - Not covered: ``chain_balance``, ``scan_shift_sim`` and
+       ``scan_capture_sim`` on the change's final netlist (layout run)
+   * - R44
+     - The toggle crosses about 1.7 mm, from the spare cluster nearest the
+       sample front end (``spare_1``, 491.5 um by 1,995.8 um) to the one
+       nearest the register file (``spare_14``, 1,234.6 um by 1,001.7 um).
+       The frozen table holds Via3 to TopMetal2, so the route has Metal1 to
+       Metal3 only, past strips that block Metal1 to Metal4, and the only
+       antenna jump is to Metal3, so a long Metal3 run has no higher layer.
+       Whether a ``sdfrbpq_1`` alone drives the net within the slew limit
+       was not computed. Section 15 describes no route, repeater, antenna
+       repair, fill or goal.
+     - Minor
+     - The toggle drives the net through its cluster's ``buf_4`` and one
+       or two ``buf_4`` repeaters in clusters on the way, long runs lie on
+       Metal2 with a Metal3 bridge at each input, metal fill on Metal1 to
+       Metal3 is redone around the new routes while the base layers and
+       their fill stay as in release 1.3, and section 15 gains the stage,
+       frozen items and goals as sections 13 and 14 have them.
+     - Not covered: sign-off ``frozen``, ``antenna``, ``electrical``,
+       ``drc`` and ``goals`` of ``volans_eco3`` (layout run)
+   * - R45
+     - No clock cell can be added, so each used flop takes an existing
+       clock leaf, whose added load moves the leaf's other sinks, and its
+       clock can
+       arrive late against its chain neighbour, on shift paths that are
+       hold-critical at the fast corner. Hold can then be mended only with
+       spare cells, while the toggle's cluster spends both inverters and
+       its buffer on the logic and the repeater, leaving NAND and NOR gates
+       as delays. The frozen table's ``except`` is empty, so the five new
+       sinks fail ``clock_tree``. The synchronizer's stages stand 235 to
+       267 um apart (``spare_14`` and ``spare_40``, ``spare_21`` or
+       ``spare_15``). With an assumed 7 ns of resolution time and the
+       section's tau and T0, the MTBF of section 15.2 is about
+       10\ :sup:`48` years, a figure the section does not give.
+     - Minor
+     - Section 15 states that a new flop takes the nearest leaf with room
+       under the fanout limit of 8, that hold is mended with spare cells of
+       its own or a neighbouring cluster, and gives the MTBF with the
+       measured slack. The generated frozen table lists the new sinks
+       under ``except`` with their reason.
+     - Not covered: sign-off ``slack`` in ``func``, ``shift`` and
+       ``capture`` at the fast corner and ``frozen`` of ``volans_eco3``
+       (layout run)

@@ -9,7 +9,7 @@ ECO3_WORK     := $(ECO3)/orfs
 ECO3_RESULTS  := $(ECO3_WORK)/results/ihp-sg13g2/volans/base
 ECO3_REPORTS  := $(ECO3)/reports
 ECO3_STAMPS   := $(ECO3)/stamps
-ECO3_PATCHES  := $(ECO2_PATCHES) eco/volans_eco3_rtl.patch $(wildcard eco/volans_eco3_bench.patch)
+ECO3_PATCHES  := $(ECO2_PATCHES) eco/volans_eco3_rtl.patch eco/volans_eco3_bench.patch
 ECO3_DESIGN   := eco/volans_eco3.json
 ECO3_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO3_DESIGN)"))["files"]))' 2>/dev/null)
 ifeq ($(strip $(ECO3_RTL)),)
@@ -74,3 +74,94 @@ $(ECO3)/diff/failing.json: $(ECO2)/synth.v $(ECO3)/synth.v flow/pad_models.v $(B
 	grep -qx '[12]' $(ECO3)/diff/exit_code || { tail -20 $(ECO3)/diff/run.log; exit 1; }
 	cp $(ECO3)/diff/report.json $@
 	grep -E "points that differ|without partner" $(ECO3)/diff/run.log | cut -c1-200
+
+# -----------------------------------------------------------------------------
+# The patch on spare cells
+# -----------------------------------------------------------------------------
+
+# Cells of a spare cluster that a patch may take, as the kit names them
+SPARE_GATES := sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_2 sg13g2_buf_4 sg13g2_mux2_1 sg13g2_a21o_1
+
+# Logic of the changed and added registers over release 1.3's nets, proven
+# against the new netlist
+$(ECO3)/patch/patch.v $(ECO3)/patch/map.json &: $(ECO2)/final.v $(ECO3)/synth.v $(ECO3)/diff/failing.json \
+        eco/spare_patch.py eco/cone_patch.py
+	mkdir -p $(ECO3)/patch
+	python3 eco/spare_patch.py $(ECO2)/final.v $(ECO3)/synth.v $(ECO_LIBS) --failing $(ECO3)/diff/failing.json \
+	    --start $(ECO2)/final.v --spares spare_ --verilog $(ECO3)/patch/patch.v --map $(ECO3)/patch/map.json \
+	    --report $(ECO3)/patch/report.txt > $(ECO3)/patch/run.log 2>&1 || { tail -20 $(ECO3)/patch/run.log; exit 1; }
+	grep -v refuted $(ECO3)/patch/report.txt
+
+$(ECO3)/patch/mapped.v: $(ECO3)/patch/patch.v $(SPARE_MAP_SCRIPT)
+	$(SPARE_MAP_CMD) $< $@ $(SPARE_GATES) > $(ECO3)/patch/map.log 2>&1 || { tail -20 $(ECO3)/patch/map.log; exit 1; }
+	grep -E "^ +[0-9]+ +[0-9.]+ +(cells|sg13g2)" $(ECO3)/patch/map.log
+
+# A spare for each cell and register of the patch, by its way to the pins
+# that it joins, and the database edits
+$(ECO3)/spares.tcl $(ECO3)/spares.txt &: $(ECO3)/patch/mapped.v $(ECO3)/patch/map.json $(ECO2)/final.def \
+        eco/spare_assign.py
+	python3 eco/spare_assign.py $(ECO3)/patch/mapped.v $(ECO3)/patch/map.json $(ECO2)/final.def \
+	    --tcl $(ECO3)/spares.tcl --report $(ECO3)/spares.txt
+
+# -----------------------------------------------------------------------------
+# The change on the routed database, metal and vias alone
+# -----------------------------------------------------------------------------
+
+ECO3_LOGS     := $(ECO3_WORK)/logs/ihp-sg13g2/volans/base
+ECO3_SCRIPTS  := eco/eco3_stage.tcl eco/eco3_edit.tcl eco/eco_edit.tcl eco/eco_place.tcl eco/eco_scan.tcl \
+                 eco/eco3_route.tcl eco/eco3_final.tcl eco/def_splice.py flow/config.mk flow/route.mk \
+                 flow/pre_global_route.tcl $(ROUTE_RULE_FILES)
+ECO3_ORFS_CMD  = $(ORFS_ROUTE_CMD) WORK_HOME=$(abspath $(ECO3_WORK))
+# The layers that the change may route on (Design Specification, section 15.4)
+ECO3_LAYERS   := ECO_BOTTOM_LAYER=Metal1 ECO_TOP_LAYER=Metal3
+ECO3_ENV       = ECO_SPARE_TCL=$(abspath $(ECO3)/spares.tcl) ECO_TOUCHED=$(abspath $(ECO3)/touched.txt) \
+                 CHAIN_MAP_START=$(abspath $(ECO2)/chain_map.txt) CHAIN_MAP_FILE=$(abspath $(ECO3)/chain_map.txt) \
+                 $(ECO3_LAYERS)
+
+$(ECO3_STAMPS)/stage.sha: $(ECO2_RESULTS)/6_final.odb $(ECO2_RESULTS)/6_final.sdc $(ECO3)/spares.tcl \
+        $(ECO2)/chain_map.txt $(ECO3_SCRIPTS) FORCE
+	$(call write_stamp,$(ECO3_ORFS_CMD) run $(ECO3_LAYERS))
+
+$(ECO3_RESULTS)/6_1_fill.odb $(ECO3)/chain_map.txt &: $(ECO3_STAMPS)/stage.sha
+	rm -rf $(ECO3_WORK) && mkdir -p $(ECO3_RESULTS) $(ECO3_REPORTS)
+	cp $(ECO2_RESULTS)/6_final.odb $(ECO3_RESULTS)/eco_start.odb
+	cp $(ECO2_RESULTS)/6_final.sdc $(ECO3_RESULTS)/eco_start.sdc
+	$(ECO3_ENV) $(ECO3_ORFS_CMD) run RUN_SCRIPT=$(abspath eco/eco3_stage.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	    > $(ECO3)/stage.log 2>&1 || { grep -E "ERROR|Error" $(ECO3)/stage.log | head; tail -20 $(ECO3)/stage.log; exit 1; }
+	grep -E "^ECO:" $(ECO3)/stage.log
+	$(ECO3_ENV) $(ECO3_ORFS_CMD) run RUN_SCRIPT=$(abspath eco/eco3_route.tcl) RUN_LOG_NAME_STEM=6_0_eco_route \
+	    > $(ECO3)/route.log 2>&1 || { grep -E "ERROR|Error" $(ECO3)/route.log | head; tail -20 $(ECO3)/route.log; exit 1; }
+	grep -E "^ECO:|violations|DRT-0198|GRT-0096" $(ECO3)/route.log | tail -5
+	python3 eco/def_splice.py $(ECO3_RESULTS)/eco3_edit.def $(ECO3_RESULTS)/eco3_routed.def $(ECO3)/touched.txt \
+	    $(ECO3_RESULTS)/eco3_spliced.def
+	$(ECO3_ENV) $(ECO3_ORFS_CMD) run RUN_SCRIPT=$(abspath eco/eco3_final.tcl) RUN_LOG_NAME_STEM=6_0_eco_final \
+	    > $(ECO3)/final.log 2>&1 || { grep -E "ERROR|Error" $(ECO3)/final.log | head; tail -20 $(ECO3)/final.log; exit 1; }
+	cp $(ECO3_RESULTS)/eco_start.sdc $(ECO3_RESULTS)/6_1_fill.sdc
+
+$(ECO3_RESULTS)/6_final.odb: $(ECO3_RESULTS)/6_1_fill.odb
+	cp $(ECO3_RESULTS)/6_1_fill.sdc $(ECO3_RESULTS)/6_final.sdc
+	$(ECO3_ORFS_CMD) do-6_report
+	$(ECO3_ORFS_CMD) do-gds
+
+$(ECO3)/final.def $(ECO3)/final.v &: $(ECO3_RESULTS)/6_final.odb
+	cp $(ECO3_RESULTS)/6_final.def $(ECO3)/final.def
+	cp $(ECO3_RESULTS)/6_final.v $(ECO3)/final.v
+
+$(ECO3)/final.gds: $(ECO3_RESULTS)/6_final.odb flow/fill.py
+	mkdir -p $(ECO3)/gds
+	die=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000; exit}' $(ECO3_RESULTS)/6_final.def); \
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$${die#* } -rd height=$${die% *} \
+	    -rd input=$(ECO3_RESULTS)/6_final.gds -rd output=$(ECO3)/gds/sealed.gds > $(ECO3)/gds/sealring.log 2>&1
+	$(KIT_KLAYOUT) -r flow/fill.py -rd input=$(ECO3)/gds/sealed.gds -rd output=$@ > $(ECO3)/gds/fill.log 2>&1
+	cat $(ECO3)/gds/fill.log
+
+$(ECO3)/final.png: $(ECO3)/final.def flow/picture.tcl
+	DEF_FILE=$(ECO3)/final.def IMAGE_FILE=$@ PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	    $(PICTURE_CMD) flow/picture.tcl
+
+$(ECO3_REPORTS)/final_func.rpt: $(ECO3_RESULTS)/6_final.odb $(MODE_SDCS) flow/mode_timing.tcl flow/extraction.tcl
+	$(call mode_timing,$<,extraction,$(ECO3_REPORTS)/final)
+
+.PHONY: eco3-final
+eco3-final: $(ECO3)/final.gds $(ECO3)/final.def $(ECO3)/final.v $(ECO3)/final.png $(ECO3)/chain_map.txt \
+            $(ECO3_REPORTS)/final_func.rpt
