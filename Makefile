@@ -320,7 +320,7 @@ shift-crossings:
 CI_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci function
-ci: function eco-function eco2-function place picture check-floorplan equivalence early check-selftest
+ci: function eco-function eco2-function eco3-function place picture check-floorplan equivalence early check-selftest
 
 function:
 	signoff run signoff/volans.toml -j $(THREADS) --out build/signoff-ci --only $(CI_CHECKS)
@@ -348,12 +348,14 @@ signoff: all
 	$(SCAN_MAKE) chain-balance scan-shift-sim scan-capture-sim || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory eco2-signoff || status=1; \
+	$(MAKE) --no-print-directory eco3-signoff || status=1; \
 	exit $$status
 
 # Hand-off views of the final layout
 include flow/views.mk
 
-# Functional change 1 on the release 1.1 database, and change 2 on its own
+# Functional change 1 on the release 1.1 database, change 2 on its own and
+# the metal-only change 3 on that one
 include eco/eco1.mk
 include eco/eco2.mk
 include eco/eco3.mk

@@ -991,3 +991,133 @@ every sample edge; the flag changes far less often, once per reset), and
 the slow corner. The kit gives no metastability data, so ``tau`` = 50 ps
 and ``T_0`` = 100 ps are assumed, both larger than is usual for a 130 nm
 flop at 1.08 V.
+
+15.3 Patch and spares
+---------------------
+
+The patch is derived, not drawn by hand. The patched RTL is synthesized
+with the release's script and settings, and the equivalence tool names the
+points that differ from release 1.3's synthesized netlist: three added
+registers (``loss`` and the synchronizer's two stages) and three changed
+ones (``hb_rdata[16]`` for the revision, ``hb_rdata[5]`` for the read of
+``ERROR[5]``, ``irq_status[1]`` for the interrupt). The patch script
+(``eco/spare_patch.py``) then works on release 1.3's final netlist, with
+the spare cells left out:
+
+1. A changed register's new data input is written as its old one with one
+   term added, ``new = old | T`` where the change only sets bits. ``T`` is
+   a conjunction of nets of release 1.3 (or their complements) and the
+   added registers' outputs, grown from simulation vectors and the SAT
+   solver's counterexamples until the solver proves ``new == old | T`` on
+   both cones down to registers, ports and macro outputs. The three terms
+   found are an address decode and a state decode of the register file
+   that release 1.3 computes already, with ``loss_sync`` for the last two.
+2. An added register's data cone is copied, each net that release 1.3
+   computes already is taken from it (proven equal), and each sub-cone
+   that a conjunction of its nets gives is replaced by that conjunction.
+   The FIFO's full compare (eight gates) so becomes one net of release 1.3.
+3. The result, a module with 11 inputs from the layout and four outputs,
+   is mapped by synthesis onto the spare cell types alone (``NAND2``,
+   ``NOR2``, inverter, buffer, ``MUX2``, ``A21O``): nine gates.
+
+The assignment script (``eco/spare_assign.py``) pulls each gate and
+register to the mean place of the pins that it joins, the layout's drivers
+and registers standing fixed, gives the cell with the shortest way to a free
+spare of its type that spare, fixes it, and pulls the rest again. Each used
+flop takes the clock of the nearest leaf of its sibling register's tree
+with fewer than 8 loads, and its reset from the nearest net of its sibling's
+reset tree with fewer than 8 loads. The table gives the spares used.
+
+.. table:: Spares of change 3
+
+   ==================  ========  ==========  ==========================================
+   Spare               Cluster   Place (um)  Function
+   ==================  ========  ==========  ==========================================
+   ``spare_4_flop0``   4         749, 2011   ``loss``, the flag, on ``smp_clk``
+   ``spare_4_inv0``    4         745, 1985   FIFO write enable inverted
+   ``spare_4_aoi0``    4         751, 2003   flag's next state, ``loss | push & full``
+   ``spare_10_flop0``  10        997, 1743   synchronizer first stage, ``clk_core``
+   ``spare_9_flop0``   9         1013, 1501  synchronizer second stage, ``loss_sync``
+   ``spare_15_inv1``   15        1232, 1244  ``loss_sync`` inverted
+   ``spare_14_nor0``   14        1247, 1006  read of ``ERROR[5]``, decode term
+   ``spare_21_aoi0``   21        1498, 994   ``hb_rdata[5]`` data input
+   ``spare_14_inv0``   14        1243, 1006  decode term inverted
+   ``spare_14_aoi0``   14        1243, 990   ``hb_rdata[16]`` data input
+   ``spare_14_inv1``   14        1249, 1006  old ``irq_status[1]`` input inverted
+   ``spare_14_nand1``  14        1245, 1006  ``irq_status[1]`` data input
+   ==================  ========  ==========  ==========================================
+
+Twelve spares are used (3 flops, 4 inverters, 3 ``A21O``, one ``NAND2``
+and one ``NOR2``), and 625 stay free for later fixes. The crossing's two
+stages stand in clusters 10 and 9, 258 um apart, and the flag in cluster
+4, near the FIFO's write side, 519 um from the first stage.
+
+15.4 Stage and masks
+--------------------
+
+The stage (``make eco3-final``) starts from release 1.3's final database
+and changes connections only: each used spare's inputs leave their tie
+net and join the patch's nets, its output drives a new net, the three
+changed registers' data inputs move to their new nets, and no cell is
+created, removed, moved or resized. Each used flop joins the chain of its
+sibling's group, branch and edge after the nearest chain flop, between two
+flops of that branch (so never at a chain's end), with that flop's scan
+enable. The wires of every touched net are destroyed.
+
+Routing then runs in a scratch session on the DEF of the edits: every
+other net's wires become special wires of the same shapes, which the router
+takes as fixed, and only the touched nets are routed. A held wire that
+leaves a new route no clean way to a spare's pin is released and routed
+again with the touched nets, if its wires lie within the change's layers;
+each is named in the log. The routed nets' entries are spliced into the
+DEF of the edits, which becomes the change's database.
+
+Several nets that gain a pin run on Metal4 and Metal5 in release 1.3 (the
+clock leaf of the second stage, the register file's decode nets), so the
+change routes on Metal1 to Metal5 and their vias, and TopVia1, TopMetal1,
+TopVia2 and TopMetal2 stay as in release 1.3, with every base layer. A
+mask set for the change therefore holds Metal1 to Metal5 and Via1 to Via4.
+Metal fill is drawn again on those layers around the new routes; the base
+layers' fill is unchanged, since no cell moved. Antennas are mended by a
+jump to a higher layer of the change, never with a diode, and hold and slew
+misses by spare buffers and inverters.
+
+15.5 Frozen items and goals
+---------------------------
+
+The sign-off configuration ``volans_eco3`` includes the locked limits,
+times all three modes, and compares the final layout with release 1.3's
+final DEF in its ``[frozen]`` table: base layers, outline, pins, pin order,
+ports and clock tree, with the layers TopVia1 to TopMetal2. The three used
+flops stand under ``except``, since each becomes a new sink of a clock
+tree. Its goals were set before the stage's first run:
+
+.. table:: Goals of change 3
+
+   ==================  =======  ===============================================
+   Figure              Goal     Derivation
+   ==================  =======  ===============================================
+   ``cells_added``     0        Spares only
+   ``cells_removed``   0        Dead logic of release 1.3 stays in place
+   ``cells_moved``     0        Metal and vias alone
+   ``cells_resized``   0        Metal and vias alone
+   ``nets_rerouted``   200      About 60 touched nets (the patch's nets,
+                                the taps, the tie nets of the used spares,
+                                three clock leaves, three reset and three
+                                scan enable nets, the chain nets), with room
+                                for held wires released at spare pins
+   ==================  =======  ===============================================
+
+15.6 Used flops in test mode
+----------------------------
+
+The three used flops are scan flops with the chip reset, as every flop of
+the design. ``spare_4_flop0`` takes a leaf of the sample clock and joins
+chain 0 (group 0) on the sample branch. The two synchronizer stages take
+leaves of the register file's branch and join chain 7 (group 3), each
+between two flops of that branch. In shift their resets are held off by
+the reset synchronizers' test bypass as for every flop, and they shift on
+their group's scan clock. Their captured values are those of the RTL's
+registers: the flag captures the FIFO's write side, the stages capture the
+flag and each other, so capture masks nothing new. Chains 0 and 7 grow by
+one and two flops.

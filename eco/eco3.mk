@@ -113,7 +113,7 @@ ECO3_SCRIPTS  := eco/eco3_stage.tcl eco/eco3_edit.tcl eco/eco_edit.tcl eco/eco_p
                  flow/pre_global_route.tcl $(ROUTE_RULE_FILES)
 ECO3_ORFS_CMD  = $(ORFS_ROUTE_CMD) WORK_HOME=$(abspath $(ECO3_WORK))
 # The layers that the change may route on (Design Specification, section 15.4)
-ECO3_LAYERS   := ECO_BOTTOM_LAYER=Metal1 ECO_TOP_LAYER=Metal3
+ECO3_LAYERS   := ECO_BOTTOM_LAYER=Metal1 ECO_TOP_LAYER=Metal5
 ECO3_ENV       = ECO_SPARE_TCL=$(abspath $(ECO3)/spares.tcl) ECO_TOUCHED=$(abspath $(ECO3)/touched.txt) \
                  CHAIN_MAP_START=$(abspath $(ECO2)/chain_map.txt) CHAIN_MAP_FILE=$(abspath $(ECO3)/chain_map.txt) \
                  $(ECO3_LAYERS)
@@ -165,3 +165,54 @@ $(ECO3_REPORTS)/final_func.rpt: $(ECO3_RESULTS)/6_final.odb $(MODE_SDCS) flow/mo
 .PHONY: eco3-final
 eco3-final: $(ECO3)/final.gds $(ECO3)/final.def $(ECO3)/final.v $(ECO3)/final.png $(ECO3)/chain_map.txt \
             $(ECO3_REPORTS)/final_func.rpt
+
+# -----------------------------------------------------------------------------
+# Views and sign-off of the change
+# -----------------------------------------------------------------------------
+
+ECO3_VIEWS_VARS := VIEWS_DEF=$(ECO3)/final.def VIEWS_GDS=$(ECO3)/final.gds VIEWS_CHAIN_MAP=$(ECO3)/chain_map.txt \
+                   VIEWS=$(ECO3)/views VIEWS_WORK=$(ECO3)/views_work VIEWS_SPARES=1
+
+.PHONY: eco3-views eco3-checks eco3-signoff eco3-frozen eco3-shift-crossings
+eco3-views: eco3-final
+	$(MAKE) --no-print-directory views $(ECO3_VIEWS_VARS)
+
+ECO3_SCAN_VARS := SCAN_MAP=$(ECO3)/chain_map.txt SCAN_NETLIST=$(ECO3)/final.v SCAN_REFERENCE=$(ECO3)/scan_reference.v \
+                  SCAN_MACROS_IDLE=1
+
+$(ECO3)/scan_reference.v: $(ECO3)/final.v eco/scan_reference.py
+	python3 eco/scan_reference.py $< $@
+
+# The layout checks read the final DEF, the reset check the synthesized
+# netlist and the BIST check the final netlist of the change
+eco3-checks: eco3-final $(ECO3)/scan_reference.v
+	status=0; \
+	for check in $(ECO_DEF_CHECKS); do \
+	    $(MAKE) --no-print-directory check-$$check CHECK_INPUT=$(ECO3)/final.def CHECKS_BUILD=$(ECO3)/checks || status=1; done; \
+	$(MAKE) --no-print-directory check-xprop-reset CHECK_INPUT=$(ECO3)/synth.v CHECKS_BUILD=$(ECO3)/checks || status=1; \
+	$(MAKE) --no-print-directory check-mbist-sim CHECK_INPUT=$(ECO3)/final.v CHECKS_BUILD=$(ECO3)/checks || status=1; \
+	$(SCAN_MAKE) chain-balance $(ECO3_SCAN_VARS) || status=1; \
+	SCAN_WORK=$(ECO3)/scan/shift $(SCAN_MAKE) scan-shift-sim $(ECO3_SCAN_VARS) || status=1; \
+	SCAN_WORK=$(ECO3)/scan/capture $(SCAN_MAKE) scan-capture-sim $(ECO3_SCAN_VARS) || status=1; \
+	$(MAKE) --no-print-directory eco3-bench-gates ECO3_NETLIST=$(ECO3)/final.v || status=1; \
+	$(MAKE) --no-print-directory eco3-bench-old-gates || status=1; \
+	$(MAKE) --no-print-directory eco3-bench-old || status=1; \
+	exit $$status
+
+eco3-signoff: eco3-views
+	status=0; \
+	signoff run signoff/volans_eco3.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-eco3 || status=1; \
+	$(MAKE) --no-print-directory eco3-shift-crossings || status=1; \
+	$(MAKE) --no-print-directory -k eco3-checks || status=1; \
+	exit $$status
+
+# Shift paths between scan groups on the sign-off's layout of the change
+eco3-shift-crossings:
+	$(MAKE) --no-print-directory shift-crossings SIGNOFF_OUT=build/signoff-eco3 REPORTS=$(ECO3_REPORTS)
+
+# The frozen table names every used spare flop; the committed copy is
+# compared with one written from the build
+eco3-frozen: $(ECO3)/spares.txt eco/frozen_table.py
+	python3 eco/frozen_table.py --change 3 $(ECO3)/spares.txt $(ECO3)/volans_eco3_frozen.toml
+	cmp $(ECO3)/volans_eco3_frozen.toml signoff/volans_eco3_frozen.toml \
+	    || { echo "signoff/volans_eco3_frozen.toml differs from the build: copy $(ECO3)/volans_eco3_frozen.toml"; exit 1; }

@@ -235,6 +235,7 @@ proc eco3_scan_join {start_map map_path} {
 proc eco3_hold_net {net itr shape} {
     set wire [$net getWire]
     set swire [odb::dbSWire_create $net ROUTED]
+    set top 0
     $itr begin $wire
     while {[$itr next $shape]} {
         if {[$shape isVia]} {
@@ -243,12 +244,18 @@ proc eco3_hold_net {net itr shape} {
             if {$via ne "NULL"} {
                 odb::dbSBox_create $swire $via $x $y NONE
             } else {
-                odb::dbSBox_create $swire [$shape getVia] $x $y NONE
+                set via [$shape getVia]
+                odb::dbSBox_create $swire $via $x $y NONE
             }
+            set level [[$via getTopLayer] getRoutingLevel]
         } else {
-            odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            set layer [$shape getTechLayer]
+            odb::dbSBox_create $swire $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            set level [$layer getRoutingLevel]
         }
+        set top [expr {max($top, $level)}]
     }
     odb::dbWire_destroy $wire
     $net setSpecial
+    return $top
 }

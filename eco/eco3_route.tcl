@@ -28,10 +28,12 @@ close $channel
 set itr [odb::dbWireShapeItr]
 set shape [odb::dbShape]
 set held [dict create]
+set held_top [dict create]
 foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
-    eco3_hold_net $net $itr $shape
-    dict set held [$net getName] $net
+    set name [string map {\\ {}} [$net getName]]
+    dict set held $name $net
+    dict set held_top $name [eco3_hold_net $net $itr $shape]
 }
 puts "ECO: wires of [dict size $held] nets held, [dict size $touched] nets to route"
 
@@ -45,34 +47,81 @@ set route_args [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/ec
 # and routed again with the touched nets, on the same layers; each such net
 # is named in the log and counted
 set released {}
+set dbu [$block getDefUnits]
+set unnamed 0
 for {set round 1} {$round <= 4} {incr round} {
     global_route -congestion_report_file $::env(REPORTS_DIR)/eco3_congestion.rpt -verbose
     detailed_route {*}$route_args
     set blocking [dict create]
+    set boxes {}
     set channel [open $drc_report]
     foreach line [split [read $channel] \n] {
-        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-        foreach source $sources {
-            if {[regexp {^net:(.*)$} $source -> name]} {
-                if {[dict exists $held $name] && [[dict get $held $name] isSpecial]} {
-                    dict set blocking $name [dict get $held $name]
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            set unnamed 0
+            foreach source [split [string trim $sources] " "] {
+                if {$source eq "net:" || [string match inst:* $source]} {
+                    set unnamed 1
+                } elseif {[regexp {^net:(.*)$} $source -> name]} {
+                    set name [string map {\\ {}} $name]
+                    if {[dict exists $held $name] && [[dict get $held $name] isSpecial]} {
+                        dict set blocking $name [dict get $held $name]
+                    }
+                }
+            }
+        }
+        # a fixed shape without a name is a held wire, and a cell's own shape
+        # leaves the pin one way in that a held wire may block: every held
+        # net with a shape within 1 um of the marker is taken
+        if {$unnamed && [regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} \
+                $line -> x0 y0 x1 y1 layer]} {
+            lappend boxes [list [expr {round(($x0 - 1.0) * $dbu)}] [expr {round(($y0 - 1.0) * $dbu)}] \
+                               [expr {round(($x1 + 1.0) * $dbu)}] [expr {round(($y1 + 1.0) * $dbu)}]]
+            set unnamed 0
+        }
+    }
+    close $channel
+    if {[llength $boxes]} {
+        dict for {name net} $held {
+            if {![$net isSpecial]} continue
+            foreach swire [$net getSWires] {
+                foreach sbox [$swire getWires] {
+                    foreach box $boxes {
+                        lassign $box x0 y0 x1 y1
+                        if {[$sbox xMax] >= $x0 && [$sbox xMin] <= $x1 && [$sbox yMax] >= $y0 && [$sbox yMin] <= $y1} {
+                            dict set blocking $name $net
+                        }
+                    }
                 }
             }
         }
     }
-    close $channel
+    # a held net with wires above the change's layers stays held, since
+    # routing it again would change a frozen layer
+    set top_level [[[$block getTech] findLayer $::env(ECO_TOP_LAYER)] getRoutingLevel]
+    dict for {name net} $blocking {
+        if {[dict get $held_top $name] > $top_level} {
+            puts "ECO: $name blocks a new route but has wires above $::env(ECO_TOP_LAYER), so it stays held"
+            dict unset blocking $name
+        }
+    }
     if {![dict size $blocking]} break
     dict for {name net} $blocking {
         foreach swire [$net getSWires] {
             odb::dbSWire_destroy $swire
         }
         $net clearSpecial
-        dict set touched $name 1
-        lappend released $name
+        dict set touched [$net getName] 1
+        lappend released [$net getName]
         puts "ECO: round $round releases the held wires of $name"
     }
 }
 puts "ECO: [llength $released] held nets released: $released"
+set channel [open $drc_report]
+set left [regexp -all {violation type} [read $channel]]
+close $channel
+if {$left} {
+    utl::error ECO 48 "$left routing violations are left, see $drc_report"
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco3_antennas.log
 
 # Only the touched nets' routes leave this session

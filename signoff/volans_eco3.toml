@@ -189,10 +189,13 @@ scheme = "synchroniser"
 from   = ["u_core.u_spi.wr_toggle", "u_core.u_spi.rd_toggle", "u_core.u_spi.ack_toggle"]
 reason = "SPI request and acknowledge toggles, two stages each"
 
+# The sample-loss flag and its synchronizer are spare flops, under their
+# own names in the layout (Design Specification, section 15.3): the flag
+# spare_4_flop0 on smp_clk, the first stage spare_10_flop0 on clk_core
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core.u_smpfe.loss"]
-to     = ["u_core.u_regs.u_loss_sync.stage"]
+from   = ["spare_4_flop0"]
+to     = ["spare_10_flop0"]
 reason = "the sample-loss flag is a level that only the sample domain's reset clears, taken by the register file through two stages"
 
 [[crossing]]
