@@ -360,3 +360,4 @@ include eco/eco1.mk
 include eco/eco2.mk
 include eco/eco3.mk
 include eco/eco3_bench.mk
+include eco/eco3_tests.mk

@@ -26,7 +26,9 @@ named as to be written (R30, R31) do not exist. Functional change 3
 specification text and RTL patch before the spare mapping ran, with RTL
 simulations of the sample front end and register file, the change's bench
 and release 1.3's final netlist, DEF and chain map, which added R38 to
-R45. Their fixes are proposed, not yet made.
+R45. R38, R40 and R41 were fixed in the RTL patch and the specification
+before the spare mapping ran, and the layout rows R43 to R45 in the stage's
+scripts; each row's last column names what covers it now.
 Each row gives the
 failing case, its severity, the fix now in the specification, and the
 bench run (``test=NAME``) or layout run that covers it. Bench runs are
@@ -479,8 +481,9 @@ The table lists every finding and where it stands.
        its synchronizer, both sides of the FIFO are empty, and no sample is
        dropped during the reset or after it. The clear is derived again
        (R40). Section 2.2 is already correct.
-     - Not covered: a ``test=sample_reset`` item that reads ``ERROR`` 0
-       after the hold from chip reset and after a reset in mid-stream
+     - Fixed: sections 1.3, 4.3 and 15.1 rewritten to the RTL's sample-path
+       reset. ``test=sample_reset`` reads ``SMP_LOSS`` 0 after every release
+       of the sample-path reset (``eco/volans_eco3_bench.patch``)
    * - R39
      - ``make eco3-function`` fails: ``test=sample_reset`` reads
        ``ERROR`` 0x00000020 after its seven clock stops (10 samples
@@ -496,8 +499,11 @@ The table lists every finding and where it stands.
        and checks the set edge, ``IRQ_STATUS.ERROR``, ``host_irq`` and a
        W1C in the set cycle inside the existing runs, since no time is
        left for a new one.
-     - Sign-off ``bench`` of ``volans_eco3`` (``make eco3-function``),
-       failing now
+     - Partly fixed: the bench patch is named outright in ``eco/eco3.mk``,
+       and ``test=sample_reset`` checks the bit, its interrupt, the write that
+       leaves it set and its clear by the sample-path reset; ``make
+       eco3-function`` passes and runs in CI. Open: the bench takes about
+       37 of its 40 s
    * - R40
      - A toggle loses the count of flips while ``clk_core`` is stopped. In
        RTL simulation ``clk_core`` stopped, the FIFO filled and dropped 10
@@ -520,8 +526,9 @@ The table lists every finding and where it stands.
        needs three flops instead of five (set term: one ``a21o`` and one
        inverter on the existing ``~full`` net of the FIFO). Sections 4.3
        and 15.1 give the choice and its reason.
-     - Not covered: a bench item that stops both clocks with an even
-       number of drops and expects the bit after ``clk_core`` restarts
+     - Fixed: the RTL patch holds the loss as a level (three flops).
+       ``test=sample_reset`` drops samples during clock stops of 24 and 15
+       sample periods and expects the bit after ``clk_core`` restarts
    * - R41
      - Sections 4.3 and 15.1 give the set latency as three to four core
        cycles after the dropping ``smp_clk`` edge. In RTL simulation of 11
@@ -535,7 +542,9 @@ The table lists every finding and where it stands.
        stage resolves late, ``IRQ_STATUS.ERROR`` on the next edge and
        ``host_irq`` on the one after. A drop during a clock stop is
        flagged on the third edge after ``clk_core`` restarts (with R40).
-     - Not covered: the bench item of R39 that times the set edge
+     - Fixed: sections 4.3 and 15.1 give the latency in edges for the
+       level design (second or third ``clk_core`` edge). ``test=sample_reset``
+       checks ``host_irq`` 4 to 5 cycles after a single drop
    * - R42
      - The cases below hold in RTL simulation of the patch. Drops the
        core never sees as a full FIFO: after a stall of the reads, the
@@ -566,8 +575,10 @@ The table lists every finding and where it stands.
        the register-file flops in chains 6 and 7), inserts a new flop
        before a chain's last flop, never after it, and gives the new
        lengths. The citation becomes section 14.1.
-     - Not covered: ``chain_balance``, ``scan_shift_sim`` and
-       ``scan_capture_sim`` on the change's final netlist (layout run)
+     - Fixed in ``eco/eco3_edit.tcl``: a used flop enters between two
+       flops of its branch, never last. Covered by ``chain-balance``,
+       ``scan-shift-sim`` and ``scan-capture-sim`` on the final netlist
+       (``make eco3-checks``)
    * - R44
      - The toggle crosses about 1.7 mm, from the spare cluster nearest the
        sample front end (``spare_1``, 491.5 um by 1,995.8 um) to the one
@@ -585,8 +596,10 @@ The table lists every finding and where it stands.
        Metal3 is redone around the new routes while the base layers and
        their fill stay as in release 1.3, and section 15 gains the stage,
        frozen items and goals as sections 13 and 14 have them.
-     - Not covered: sign-off ``frozen``, ``antenna``, ``electrical``,
-       ``drc`` and ``goals`` of ``volans_eco3`` (layout run)
+     - Changed plan: the flag stands in cluster 4 by the FIFO, the touched
+       nets run on Metal1 to Metal5, which several of them used already, and
+       TopVia1 to TopMetal2 are held (section 15.4). Covered by sign-off
+       ``frozen``, ``antenna``, ``electrical`` and ``drc`` of ``volans_eco3``
    * - R45
      - No clock cell can be added, so each used flop takes an existing
        clock leaf, whose added load moves the leaf's other sinks, and its
@@ -607,6 +620,7 @@ The table lists every finding and where it stands.
        its own or a neighbouring cluster, and gives the MTBF with the
        measured slack. The generated frozen table lists the new sinks
        under ``except`` with their reason.
-     - Not covered: sign-off ``slack`` in ``func``, ``shift`` and
-       ``capture`` at the fast corner and ``frozen`` of ``volans_eco3``
-       (layout run)
+     - Fixed in ``eco/eco3_edit.tcl`` (leaves and reset nets with fewer
+       than 8 loads) and in the generated frozen table (used flops under
+       ``except``). Covered by sign-off ``slack`` and ``frozen`` of
+       ``volans_eco3``; the MTBF is in section 15.2

@@ -358,7 +358,8 @@ engine are held in their soft resets, the outputs and the filter are off,
 and the time scale runs from zero. The host then starts the chip as follows.
 
 1. Read ``ID`` (0x564F4C41) and ``CONFIG`` (0x00003008 in release 1.1,
-   0x00013008 in 1.2, 0x00023008 in 1.3) to check the link.
+   0x00013008 in 1.2, 0x00023008 in 1.3, 0x00033008 in 1.4) to check the
+   link.
    The first frame after the reset is served.
 2. Run memory BIST here if it is wanted (section 7.5). It needs both soft
    resets held and leaves every macro holding zeros, so it must come before
@@ -643,7 +644,7 @@ except the removed gates of the changed cones stand where they stood.
   cycle after it; the outcomes of moves across a second boundary are those
   of the Interface Specification, section 7.5.
 - ``CONFIG[23:16]`` gives the design revision: 0 in release 1.1, 1 in
-  release 1.2 and 2 in release 1.3. Host software that finds 1 or more
+  release 1.2, 2 in release 1.3 and 3 in release 1.4. Host software that finds 1 or more
   may use ``PPS_DELAY``; on release 1.1 the address reads 0 and a write is
   ignored.
 
@@ -756,3 +757,43 @@ for release 1.3 and 1.89% for release 1.2, whose macros the simulation
 finds accessed at 5,464 of 20,160 edges (an upper bound, since an unknown
 enable counts as an access).
 
+
+11 Release 1.4
+==============
+
+Release 1.4 is release 1.3 with the metal-only change 3 (Design
+Specification, section 15): it reports lost samples in ``ERROR.SMP_LOSS``
+(bit 5) and reads ``CONFIG`` 0x00033008 (revision 3). Its base layers are
+release 1.3's, so it can be made from release 1.3's base masks with new
+masks for Metal1 to Metal5 and Via1 to Via4; TopVia1, TopMetal1, TopVia2
+and TopMetal2 are unchanged. Every other port, register and macro pin
+behaves as in release 1.3, cycle for cycle, in every mode.
+
+11.1 Sample loss
+----------------
+
+``SMP_LOSS`` is 1 from the second or third ``clk_core`` edge after the
+``smp_clk`` edge on which the sample FIFO dropped a sample, and it stays 1
+until the sample path is reset (``CTRL.SMP_RST``) or the chip is reset. A
+write to ``ERROR`` leaves it unchanged. It sets ``IRQ_STATUS.ERROR`` one
+edge later, and in every cycle while it is 1, and so raises ``host_irq``
+where ``IRQ_ENABLE.ERROR`` is set. The FIFO fills only while ``clk_core``
+is stopped and ``smp_clk`` runs. On the bit, host software discards the
+interval since the last sample-path reset, since every later sample of
+that block has moved by one sample period (61.1 ns) for each lost sample,
+and restarts the sample path: set ``SMP_RST``, then clear it, as for a
+start (section 6). The bit reads 0 from the frame after ``SMP_RST`` is set.
+
+11.2 Used spares and test mode
+------------------------------
+
+Twelve spare cells carry the change (Design Specification, section 15.3):
+three flops, four inverters, three ``sg13g2_a21o_1``, a ``sg13g2_nand2_1``
+and a ``sg13g2_nor2_1``, in clusters 4, 9, 10, 14, 15 and 21. The spare map
+of the views marks them as used, and 625 spares stay free. The three flops
+are in the scan chains: ``spare_4_flop0`` in chain 0, the two
+synchronizer stages ``spare_10_flop0`` and ``spare_9_flop0`` in chain 7.
+Chains 0 and 7 are one and two flops longer than in release 1.3 (1,330 and
+1,425 bits), the chains stay 1,329 to 1,425 bits long, a load takes 1,426
+shift cycles, and the chain map of the views gives the new order. Test mode is entered and left
+as for release 1.3 (section 7.1).

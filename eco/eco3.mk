@@ -97,11 +97,15 @@ $(ECO3)/patch/mapped.v: $(ECO3)/patch/patch.v $(SPARE_MAP_SCRIPT)
 	grep -E "^ +[0-9]+ +[0-9.]+ +(cells|sg13g2)" $(ECO3)/patch/map.log
 
 # A spare for each cell and register of the patch, by its way to the pins
-# that it joins, and the database edits
+# that it joins, and the database edits. The flop of cluster 10 is passed
+# over: with the held wires around it, the router left its output pin in
+# conflict with the neighbouring flop's pin after every pass (run R030).
+SPARE_AVOID := spare_10_flop0
+
 $(ECO3)/spares.tcl $(ECO3)/spares.txt &: $(ECO3)/patch/mapped.v $(ECO3)/patch/map.json $(ECO2)/final.def \
-        eco/spare_assign.py
+        eco/spare_assign.py eco/eco3.mk
 	python3 eco/spare_assign.py $(ECO3)/patch/mapped.v $(ECO3)/patch/map.json $(ECO2)/final.def \
-	    --tcl $(ECO3)/spares.tcl --report $(ECO3)/spares.txt
+	    --avoid $(SPARE_AVOID) --tcl $(ECO3)/spares.tcl --report $(ECO3)/spares.txt
 
 # -----------------------------------------------------------------------------
 # The change on the routed database, metal and vias alone

@@ -205,10 +205,12 @@ proc eco3_scan_join {start_map map_path} {
         set previous [eco_find_inst [lindex $entries $index 2]]
         set following [eco_find_inst [lindex $entries [expr {$index + 1}] 2]]
         set scan_data [[$following findITerm SCD] getNet]
-        set scan_enable [[$previous findITerm SCE] getNet]
         set iterm [eco3_take [$spare getName] SCD]
         $iterm connect $scan_data
         eco_touch $scan_data
+        # the neighbour's scan enable net may be full: the nearest one of the
+        # same tree with room serves
+        set scan_enable [eco3_nearest_leaf $spare [lindex $entries $index 2] SCE]
         set iterm [eco3_take [$spare getName] SCE]
         $iterm connect $scan_enable
         eco_touch $scan_enable

@@ -49,6 +49,7 @@ set route_args [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/ec
 set released {}
 set dbu [$block getDefUnits]
 set unnamed 0
+set extra_pass 0
 for {set round 1} {$round <= 4} {incr round} {
     global_route -congestion_report_file $::env(REPORTS_DIR)/eco3_congestion.rpt -verbose
     detailed_route {*}$route_args
@@ -71,11 +72,11 @@ for {set round 1} {$round <= 4} {incr round} {
         }
         # a fixed shape without a name is a held wire, and a cell's own shape
         # leaves the pin one way in that a held wire may block: every held
-        # net with a shape within 1 um of the marker is taken
+        # net with a shape within a spacing of the marker is taken
         if {$unnamed && [regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} \
                 $line -> x0 y0 x1 y1 layer]} {
-            lappend boxes [list [expr {round(($x0 - 1.0) * $dbu)}] [expr {round(($y0 - 1.0) * $dbu)}] \
-                               [expr {round(($x1 + 1.0) * $dbu)}] [expr {round(($y1 + 1.0) * $dbu)}]]
+            lappend boxes [list [expr {round(($x0 - 0.3) * $dbu)}] [expr {round(($y0 - 0.3) * $dbu)}] \
+                               [expr {round(($x1 + 0.3) * $dbu)}] [expr {round(($y1 + 0.3) * $dbu)}]]
             set unnamed 0
         }
     }
@@ -102,9 +103,19 @@ for {set round 1} {$round <= 4} {incr round} {
         if {[dict get $held_top $name] > $top_level} {
             puts "ECO: $name blocks a new route but has wires above $::env(ECO_TOP_LAYER), so it stays held"
             dict unset blocking $name
+        } elseif {[$net getSigType] eq "CLOCK"} {
+            puts "ECO: $name blocks a new route but is a clock net, so it stays held"
+            dict unset blocking $name
         }
     }
-    if {![dict size $blocking]} break
+    if {![dict size $blocking]} {
+        if {$boxes eq {} && [regexp -all {violation type} [exec cat $drc_report]] && !$extra_pass} {
+            set extra_pass 1
+            puts "ECO: round $round leaves conflicts between routed nets alone, so the router runs once more"
+            detailed_route {*}$route_args
+        }
+        break
+    }
     dict for {name net} $blocking {
         foreach swire [$net getSWires] {
             odb::dbSWire_destroy $swire

@@ -72,6 +72,7 @@ def main():
     parser.add_argument("map")
     parser.add_argument("start_def")
     parser.add_argument("--spares", default="spare_")
+    parser.add_argument("--avoid", nargs="*", default=[], help="spares that the assignment passes over")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -85,7 +86,7 @@ def main():
     free = {}
     for name, (master, x, y) in places.items():
         match = re.match(re.escape(args.spares) + r"(\d+)_([a-z]+)\d+$", name)
-        if match and match.group(2) in ROLES.values():
+        if match and match.group(2) in ROLES.values() and name not in args.avoid:
             free.setdefault(match.group(2), []).append((name, x, y, int(match.group(1))))
 
     # objects to place: patch cells and added registers
@@ -120,6 +121,16 @@ def main():
     for obj in objects:
         for pin, net in obj["pins"].items():
             join(net, (obj["id"], None))
+    # a register also joins its clock and reset trees near its siblings,
+    # whose leaves it takes, so each sibling pulls as two pins do
+    for flop in patch["flops"]:
+        for key in ("clock_sibling", "reset_sibling"):
+            sibling = flop[key]
+            if sibling not in places:
+                raise SystemExit(f"spare_assign: sibling {sibling} is not placed")
+            join(f"{key}:{flop['register']}", (flop_of_register[flop["register"]], None))
+            for _ in range(2):
+                join(f"{key}:{flop['register']}", ("fixed", places[sibling][1:]))
     for output in patch["outputs"]:
         register = output["register"]
         if output["kind"] == "added":
@@ -220,7 +231,7 @@ def main():
             spare, _ = assigned[flop_of_register[output["register"]]]
             lines.append(f"eco3_input {spare} D {net}")
         else:
-            lines.append(f"eco3_rewire {{{output['register']}}} D {net}")
+            lines.append(f"eco3_rewire {{{output['register']}}} {output['pin']} {net}")
     open(args.tcl, "w").write("\n".join(lines) + "\n")
 
     # report: each spare with its cluster and its way to the fixed pins

@@ -179,6 +179,44 @@ def exact_term(functions, prover, net, candidates, log):
 
 
 # -----------------------------------------------------------------------------
+# Where the term enters
+# -----------------------------------------------------------------------------
+
+def depths(netlist, functions):
+    """Gates between each net and the registers, ports and macros."""
+    memo = {}
+
+    def depth(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            gate = functions.gate(netlist, current)
+            if gate is None:
+                memo[current] = 0
+                stack.pop()
+                continue
+            pending = [other for other in gate[2].values() if other not in memo]
+            if pending:
+                stack.extend(pending)
+                continue
+            memo[current] = 1 + max((memo[other] for other in gate[2].values()), default=0)
+            stack.pop()
+        return memo[net]
+    return depth
+
+
+def nand_inputs(tree):
+    """Input pins of a function that is the complement of an AND of its
+    pins, or None."""
+    if tree[0] == "not" and tree[1][0] == "and" and all(part[0] == "pin" for part in tree[1][1]):
+        return [part[1] for part in tree[1][1]]
+    return None
+
+
+# -----------------------------------------------------------------------------
 # Patch module
 # -----------------------------------------------------------------------------
 
@@ -270,7 +308,19 @@ def main():
             continue
         form, literals = found
         log(f"  new = old {'|' if form == 'or' else '& !'} ({' & '.join(('' if p else '!') + n for _, n, p in literals)})")
-        terms[start_name] = (old_net, form, literals)
+        # A set term on the output of a NAND gate enters at the gate's
+        # shallowest input instead, as new = !(a & b & c & !T): the term's
+        # gates then stay off the data input's latest path
+        entry = (start_name, "D", old_net)
+        gate = functions.gate(old, old_net)
+        pins = nand_inputs(gate[1]) if gate and form == "or" else None
+        if pins:
+            depth = depths(old, functions)
+            pin = min(pins, key=lambda name: (depth(gate[2][name]), name))
+            entry = (gate[0], pin, gate[2][pin])
+            log(f"  enters at {gate[0]}/{pin} (depth {depth(gate[2][pin])} of "
+                f"{', '.join(str(depth(gate[2][name])) for name in pins)})")
+        terms[start_name] = (old_net, form, literals, entry)
 
     # added registers and whole copies: the cone, reusing start nets
     cover_roots = []
@@ -389,15 +439,17 @@ def main():
             continue
         outputs.append({"port": port, "register": name, "pin": "D", "kind": "added"})
         body.append(f"  assign {port} = {source};")
-    for index, (start_name, (old_net, form, literals)) in enumerate(sorted(terms.items())):
+    for index, (start_name, (old_net, form, literals, entry)) in enumerate(sorted(terms.items())):
         port = verilog_name(index, "r")
-        outputs.append({"port": port, "register": start_name, "pin": "D", "kind": "changed"})
-        old_port = start_tap("old", old_net)
+        inst, pin, entry_net = entry
+        outputs.append({"port": port, "register": inst, "pin": pin, "kind": "changed"})
         term = " & ".join((("" if positive else "~") + start_tap(side, net)) for side, net, positive in literals)
-        if form == "or":
-            body.append(f"  assign {port} = {old_port} | ({term});")
+        if pin != "D":
+            body.append(f"  assign {port} = {start_tap('old', entry_net)} & ~({term});")
+        elif form == "or":
+            body.append(f"  assign {port} = {start_tap('old', old_net)} | ({term});")
         else:
-            body.append(f"  assign {port} = {old_port} & ~({term});")
+            body.append(f"  assign {port} = {start_tap('old', old_net)} & ~({term});")
     for index, (name, start_name, net) in enumerate(copied_roots):
         port = verilog_name(index, "c")
         outputs.append({"port": port, "register": start_name, "pin": "D", "kind": "copied"})

@@ -17,7 +17,7 @@ SCAN_REFERENCE ?= build/volans/placed.v
 SCAN_MACROS_IDLE ?= 0
 
 .PHONY: scan-stitch chain-balance chain-balance-case scan-shift-sim scan-capture-sim scan-case scan-lockup-case \
-        scan-macro-idle-case
+        scan-macro-idle-case scan-exit-bist-sim scan-exit-bist-case
 
 # Stitch a copy in build/scan, with the netlist before stitching as the
 # capture reference
@@ -88,3 +88,23 @@ scan-macro-idle-case:
 	cat $(SCAN_BUILD)/macro_capture.log
 	grep -qE "^FAIL scan_capture_sim: [0-9]+ captured bits and [0-9]+ loaded bits unloaded in 8 patterns, 0 mismatches, $(MACRO_ACCESS_LINE)" \
 	    $(SCAN_BUILD)/macro_capture.log
+
+# Exit from capture in the order of integration notes 7.1 with the BIST
+# guard, the controller's enables and the reset synchronizers loaded with 1
+# (Design Review, R31), then BIST through SPI.  Release 1.3 by default.
+SCAN_EXIT_NETLIST ?= build/volans_eco2/final.v
+SCAN_EXIT_MAP     ?= build/volans_eco2/chain_map.txt
+
+scan-exit-bist-sim:
+	SCAN_EXIT_ORDER=stated SCAN_WORK=$(SCAN_BUILD)/exit_bist python3 scripts/scan/scan_exit_bist_sim.py \
+	    $(SCAN_EXIT_NETLIST) $(SCAN_EXIT_MAP)
+
+# Must fail on the macro rule alone: the same state left with rst_n high,
+# where every macro takes a BIST access at the first clk_core edge
+scan-exit-bist-case:
+	mkdir -p $(SCAN_BUILD)
+	! SCAN_EXIT_ORDER=reset_high SCAN_WORK=$(SCAN_BUILD)/exit_bist_case python3 scripts/scan/scan_exit_bist_sim.py \
+	    $(SCAN_EXIT_NETLIST) $(SCAN_EXIT_MAP) > $(SCAN_BUILD)/exit_bist_case.log
+	tail -1 $(SCAN_BUILD)/exit_bist_case.log
+	grep -qE "^FAIL scan_exit_bist_sim: exit order reset_high, .*BIST_STATUS 0x00000002, ERROR 0x00000000: 12 of 12 macros break" \
+	    $(SCAN_BUILD)/exit_bist_case.log
