@@ -787,12 +787,13 @@ start (section 6). The bit reads 0 from the frame after ``SMP_RST`` is set.
 11.2 Used spares and test mode
 ------------------------------
 
-Twelve spare cells carry the change (Design Specification, section 15.3):
-three flops, four inverters, three ``sg13g2_a21o_1``, a ``sg13g2_nand2_1``
-and a ``sg13g2_nor2_1``, in clusters 4, 9, 10, 14, 15 and 21. The spare map
-of the views marks them as used, and 625 spares stay free. The three flops
-are in the scan chains: ``spare_4_flop0`` in chain 0, the two
-synchronizer stages ``spare_10_flop0`` and ``spare_9_flop0`` in chain 7.
+Fourteen spare cells carry the change (Design Specification, section
+15.3): three flops, four inverters, four ``sg13g2_nor2_1``, two
+``sg13g2_a21o_1`` and a ``sg13g2_nand2_1``, in clusters 4, 10, 14, 15, 21
+and 40. The spare map of the views marks them as used, and 623 spares stay
+free. The three flops are in the scan chains: the flag ``spare_4_flop0``
+in chain 0, the two synchronizer stages ``spare_15_flop0`` and
+``spare_21_flop0`` in chain 7.
 Chains 0 and 7 are one and two flops longer than in release 1.3 (1,330 and
 1,425 bits), the chains stay 1,329 to 1,425 bits long, a load takes 1,426
 shift cycles, and the chain map of the views gives the new order. Test mode is entered and left

@@ -1012,13 +1012,19 @@ the spare cells left out:
    both cones down to registers, ports and macro outputs. The three terms
    found are an address decode and a state decode of the register file
    that release 1.3 computes already, with ``loss_sync`` for the last two.
+   Where the old data input comes from a NAND gate, as for all three, the
+   term enters at that gate's input with the fewest gates behind it,
+   ``new = !(a & b & (c & !T))``, so that the term's gates stay off the
+   data input's latest path (the first layout, with the term at the data
+   input, missed setup at ``hb_rdata[16]`` by 0.19 ns).
 2. An added register's data cone is copied, each net that release 1.3
    computes already is taken from it (proven equal), and each sub-cone
    that a conjunction of its nets gives is replaced by that conjunction.
    The FIFO's full compare (eight gates) so becomes one net of release 1.3.
-3. The result, a module with 11 inputs from the layout and four outputs,
-   is mapped by synthesis onto the spare cell types alone (``NAND2``,
-   ``NOR2``, inverter, buffer, ``MUX2``, ``A21O``): nine gates.
+3. The result, a module with 8 inputs from the layout, the three flops'
+   outputs and four outputs, is mapped by synthesis onto the spare cell
+   types alone (``NAND2``, ``NOR2``, inverter, buffer, ``MUX2``, ``A21O``):
+   eleven gates.
 
 The assignment script (``eco/spare_assign.py``) pulls each gate and
 register to the mean place of the pins that it joins, the layout's drivers
@@ -1026,31 +1032,37 @@ and registers standing fixed, gives the cell with the shortest way to a free
 spare of its type that spare, fixes it, and pulls the rest again. Each used
 flop takes the clock of the nearest leaf of its sibling register's tree
 with fewer than 8 loads, and its reset from the nearest net of its sibling's
-reset tree with fewer than 8 loads. The table gives the spares used.
+reset tree with fewer than 8 loads; the sibling pulls the flop as two pins
+do. The table gives the spares used.
 
 .. table:: Spares of change 3
 
-   ==================  ========  ==========  ==========================================
-   Spare               Cluster   Place (um)  Function
-   ==================  ========  ==========  ==========================================
-   ``spare_4_flop0``   4         749, 2011   ``loss``, the flag, on ``smp_clk``
-   ``spare_4_inv0``    4         745, 1985   FIFO write enable inverted
-   ``spare_4_aoi0``    4         751, 2003   flag's next state, ``loss | push & full``
-   ``spare_10_flop0``  10        997, 1743   synchronizer first stage, ``clk_core``
-   ``spare_9_flop0``   9         1013, 1501  synchronizer second stage, ``loss_sync``
-   ``spare_15_inv1``   15        1232, 1244  ``loss_sync`` inverted
-   ``spare_14_nor0``   14        1247, 1006  read of ``ERROR[5]``, decode term
-   ``spare_21_aoi0``   21        1498, 994   ``hb_rdata[5]`` data input
-   ``spare_14_inv0``   14        1243, 1006  decode term inverted
-   ``spare_14_aoi0``   14        1243, 990   ``hb_rdata[16]`` data input
-   ``spare_14_inv1``   14        1249, 1006  old ``irq_status[1]`` input inverted
-   ``spare_14_nand1``  14        1245, 1006  ``irq_status[1]`` data input
-   ==================  ========  ==========  ==========================================
+   ==================  =======  ==========  ==================================================
+   Spare               Cluster  Place (um)  Function
+   ==================  =======  ==========  ==================================================
+   ``spare_4_flop0``   4        749, 2011   ``loss``, the flag, on ``smp_clk``
+   ``spare_4_inv0``    4        745, 1985   the FIFO's not-full net inverted
+   ``spare_10_aoi0``   10       1004, 1746  flag's next state, ``loss | push & full``
+   ``spare_15_flop0``  15       1247, 1247  synchronizer first stage, ``clk_core``
+   ``spare_21_flop0``  21       1518, 1051  synchronizer second stage, ``loss_sync``
+   ``spare_14_inv1``   14       1249, 1006  ``hb_rdata[16]`` term: input C of its NAND3
+   ``spare_14_nor0``   14       1247, 1006  inverted, gated with the decode
+   ``spare_14_aoi0``   14       1243, 990   new input C of that NAND3
+   ``spare_21_nand0``  21       1481, 994   ``hb_rdata[5]`` term: decode and ``loss_sync``
+   ``spare_21_nor1``   21       1483, 994   gated with the state decode
+   ``spare_21_inv1``   21       1504, 994   old input A of that NAND2 inverted
+   ``spare_21_nor0``   21       1482, 1002  new input A of that NAND2
+   ``spare_21_inv0``   21       1510, 990   ``irq_status[1]``: old input B of its NAND3 inverted
+   ``spare_40_nor1``   40       1373, 877   new input B, cleared by ``loss_sync``
+   ==================  =======  ==========  ==================================================
 
-Twelve spares are used (3 flops, 4 inverters, 3 ``A21O``, one ``NAND2``
-and one ``NOR2``), and 625 stay free for later fixes. The crossing's two
-stages stand in clusters 10 and 9, 258 um apart, and the flag in cluster
-4, near the FIFO's write side, 519 um from the first stage.
+Fourteen spares are used (3 flops, 4 inverters, 4 ``NOR2``, 2 ``A21O`` and
+one ``NAND2``), and 623 stay free for later fixes. The flag stands by the
+FIFO's write side, and the synchronizer's stages by the register file, 468
+um apart (the wire counts against the resolution time, section 15.2). The
+flop of cluster 10 is passed over: with the held wires round it, the router
+left its output pin in conflict with the neighbouring flop's pin after
+every pass (run R030).
 
 15.4 Stage and masks
 --------------------
@@ -1066,10 +1078,14 @@ enable. The wires of every touched net are destroyed.
 
 Routing then runs in a scratch session on the DEF of the edits: every
 other net's wires become special wires of the same shapes, which the router
-takes as fixed, and only the touched nets are routed. A held wire that
-leaves a new route no clean way to a spare's pin is released and routed
-again with the touched nets, if its wires lie within the change's layers;
-each is named in the log. The routed nets' entries are spliced into the
+takes as fixed, and only the touched nets are routed. The used spares'
+pins were reached by their tie nets alone, so a held net with a Metal1 or
+Metal2 shape within a spacing of such a pin is released first and routed
+again with the touched nets, and so is a held net that the router names in
+a remaining violation, in both cases only if its wires lie within the
+change's layers and it is no clock net; each is named in the log. The last
+stage run routed 46 touched nets and 25 released ones with no violation
+(run R030). The routed nets' entries are spliced into the
 DEF of the edits, which becomes the change's database.
 
 Several nets that gain a pin run on Metal4 and Metal5 in release 1.3 (the
@@ -1113,9 +1129,11 @@ tree. Its goals were set before the stage's first run:
 
 The three used flops are scan flops with the chip reset, as every flop of
 the design. ``spare_4_flop0`` takes a leaf of the sample clock and joins
-chain 0 (group 0) on the sample branch. The two synchronizer stages take
-leaves of the register file's branch and join chain 7 (group 3), each
-between two flops of that branch. In shift their resets are held off by
+chain 0 (group 0) on the sample branch, after ``u_fifo.wgray[4]``. The two
+synchronizer stages ``spare_15_flop0`` and ``spare_21_flop0`` take leaves of
+the register file's branch and join chain 7 (group 3), after
+``u_regs.error[1]`` and ``u_regs.unit_sel[2]``, each between two flops of
+that branch. In shift their resets are held off by
 the reset synchronizers' test bypass as for every flop, and they shift on
 their group's scan clock. Their captured values are those of the RTL's
 registers: the flag captures the FIFO's write side, the stages capture the

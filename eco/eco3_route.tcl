@@ -37,6 +37,49 @@ foreach net [$block getNets] {
 }
 puts "ECO: wires of [dict size $held] nets held, [dict size $touched] nets to route"
 
+# The used spares' pins were reached only by their tie nets, and held wires
+# may run over them: a held net with a Metal1 or Metal2 shape within a
+# spacing of such a pin is released before the first route
+set dbu [$block getDefUnits]
+set top_level [[[$block getTech] findLayer $::env(ECO_TOP_LAYER)] getRoutingLevel]
+set pin_boxes {}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![dict exists $touched [$net getName]] || [$net getSigType] ne "SIGNAL"} continue
+        if {[string match spare_*_low* [$net getName]]} continue
+        set box [$iterm getBBox]
+        lappend pin_boxes [list [expr {[$box xMin] - round(0.3 * $dbu)}] [expr {[$box yMin] - round(0.3 * $dbu)}] \
+                               [expr {[$box xMax] + round(0.3 * $dbu)}] [expr {[$box yMax] + round(0.3 * $dbu)}]]
+    }
+}
+set released {}
+dict for {name net} $held {
+    if {[dict get $held_top $name] > $top_level || [$net getSigType] eq "CLOCK"} continue
+    set near 0
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} continue
+            if {[[$sbox getTechLayer] getRoutingLevel] > 2} continue
+            foreach box $pin_boxes {
+                lassign $box x0 y0 x1 y1
+                if {[$sbox xMax] >= $x0 && [$sbox xMin] <= $x1 && [$sbox yMax] >= $y0 && [$sbox yMin] <= $y1} {
+                    set near 1
+                }
+            }
+        }
+    }
+    if {!$near} continue
+    foreach swire [$net getSWires] {
+        odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    dict set touched [$net getName] 1
+    lappend released [$net getName]
+    puts "ECO: the held wires of $name pass a used spare's pin and are released"
+}
+
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 set_routing_layers -signal $::env(ECO_BOTTOM_LAYER)-$::env(ECO_TOP_LAYER)
 set drc_report $::env(REPORTS_DIR)/eco3_route_drc.rpt
@@ -46,8 +89,6 @@ set route_args [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/ec
 # A held wire that leaves a new route no way to a spare's pin is released
 # and routed again with the touched nets, on the same layers; each such net
 # is named in the log and counted
-set released {}
-set dbu [$block getDefUnits]
 set unnamed 0
 set extra_pass 0
 for {set round 1} {$round <= 4} {incr round} {

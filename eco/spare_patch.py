@@ -61,6 +61,7 @@ def solve(prover, assertion, nets):
     answer = prover.read_answer()
     model = None
     if answer == "sat":
+        prover.counterexamples += 1
         keys = set()
         for side, net in nets:
             keys |= prover.inputs_of(side, net)
@@ -69,7 +70,9 @@ def solve(prover, assertion, nets):
         values = dict(re.findall(r"\((i\d+) (true|false)\)", prover.read_answer()))
         by_name = {prover.input_names[key]: key for key in keys}
         model = {by_name[name]: int(value == "true") for name, value in values.items()}
-    elif answer != "unsat":
+    elif answer == "unsat":
+        prover.proofs += 1
+    else:
         raise SystemExit(f"spare_patch: the SAT solver gave '{answer[:80]}' on a patch query")
     prover.send("(pop 1)")
     return model

@@ -191,11 +191,11 @@ reason = "SPI request and acknowledge toggles, two stages each"
 
 # The sample-loss flag and its synchronizer are spare flops, under their
 # own names in the layout (Design Specification, section 15.3): the flag
-# spare_4_flop0 on smp_clk, the first stage spare_10_flop0 on clk_core
+# spare_4_flop0 on smp_clk, the first stage spare_15_flop0 on clk_core
 [[crossing]]
 scheme = "synchroniser"
 from   = ["spare_4_flop0"]
-to     = ["spare_10_flop0"]
+to     = ["spare_15_flop0"]
 reason = "the sample-loss flag is a level that only the sample domain's reset clears, taken by the register file through two stages"
 
 [[crossing]]
