@@ -201,6 +201,11 @@ eco3-checks: eco3-final $(ECO3)/scan_reference.v
 	$(MAKE) --no-print-directory eco3-bench-gates ECO3_NETLIST=$(ECO3)/final.v || status=1; \
 	$(MAKE) --no-print-directory eco3-bench-old-gates || status=1; \
 	$(MAKE) --no-print-directory eco3-bench-old || status=1; \
+	$(SCAN_MAKE) scan-exit-bist-sim SCAN_EXIT_NETLIST=$(ECO2)/final.v SCAN_EXIT_MAP=$(ECO2)/chain_map.txt || status=1; \
+	$(SCAN_MAKE) scan-exit-bist-sim SCAN_EXIT_NETLIST=$(ECO3)/final.v SCAN_EXIT_MAP=$(ECO3)/chain_map.txt \
+	    SCAN_BUILD=$(ECO3)/scan || status=1; \
+	$(SCAN_MAKE) scan-exit-bist-case || status=1; \
+	$(MAKE) --no-print-directory eco3-mutant-tests eco3-proofs eco3-proof-case || status=1; \
 	exit $$status
 
 eco3-signoff: eco3-views

@@ -109,8 +109,9 @@ proc eco3_loads {net} {
 }
 
 # The net on PIN of the start database's registers that stems from the
-# same root as the sibling's, has room for one more load, and whose driver
-# stands nearest the spare
+# same root as the sibling's, drives register pins alone (a leaf, for a
+# clock), has room for one more load, and passes nearest the spare at one
+# of its loads
 proc eco3_nearest_leaf {spare sibling_name pin} {
     set sibling_net [[eco_find_iterm [eco_find_inst $sibling_name] $pin] getNet]
     set root [eco3_tree_root $sibling_net]
@@ -126,11 +127,23 @@ proc eco3_nearest_leaf {spare sibling_name pin} {
         if {[dict exists $seen [$net getName]]} continue
         dict set seen [$net getName] 1
         if {[eco3_loads $net] >= $::eco3_fanout_limit} continue
+        if {[eco_net_driver $net] eq "NULL"} continue
+        set leaf 1
+        set distance -1
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} continue
+            if {[[$load getMTerm] getName] ne $pin} {
+                set leaf 0
+                break
+            }
+            lassign [[$load getInst] getLocation] lx ly
+            set here [expr {abs($lx - $x) + abs($ly - $y)}]
+            if {$distance < 0 || $here < $distance} {
+                set distance $here
+            }
+        }
+        if {!$leaf || $distance < 0} continue
         if {[eco3_tree_root $net] ne $root} continue
-        set driver [eco_net_driver $net]
-        if {$driver eq "NULL"} continue
-        lassign [[$driver getInst] getLocation] dx dy
-        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
         if {$best_distance < 0 || $distance < $best_distance} {
             set best $net
             set best_distance $distance
@@ -139,7 +152,7 @@ proc eco3_nearest_leaf {spare sibling_name pin} {
     if {$best eq "NULL"} {
         utl::error ECO 43 "no $pin net from the root of $sibling_name has room for [$spare getName]"
     }
-    puts [format "ECO: %s %s from %s (%.1f um to its driver, %d loads before)" [$spare getName] $pin \
+    puts [format "ECO: %s %s from %s (%.1f um to its nearest load, %d loads before)" [$spare getName] $pin \
               [$best getName] [expr {$best_distance / double([$::eco_block getDefUnits])}] [eco3_loads $best]]
     return $best
 }

@@ -97,37 +97,69 @@ eco3-mutant-tests: $(foreach mutant,$(ECO3_MUTANTS),$(ECO3_TESTS)/$(mutant)/verd
 # Proofs of equivalent mutants
 # -----------------------------------------------------------------------------
 
-# tests/formal/timescale_pending.sby proves by induction that the time scale
-# and a copy with a mutant (module volans_timescale_mutant) give the same
-# outputs from the chip reset on, with every input free. The RTL's own SVA
-# property is taken out of both copies, as the formal frontend cannot read
-# it. Only a PASS in the solver's status passes the target; FAIL, UNKNOWN
-# (an undecided induction), ERROR or a time-out fail it.
+# Each patch in tests/cases/mutants/ with a first line "Proof: NAME" is
+# checked by tests/formal/NAME.sby, which compares the unit and a copy of it
+# with the mutant (module UNIT_mutant) by induction from the chip reset. Both
+# copies get the RTL's own SVA properties taken out, as the formal frontend
+# cannot read them, and every clock gate turned into a register enable
+# (tests/formal/ungate_clocks.py), as the proofs run on one clock in
+# functional mode. Only a PASS in the solver's status passes a proof; FAIL,
+# UNKNOWN (an undecided induction), ERROR or a time-out fail it. The
+# assumptions of each proof are listed in its .sv file.
 ECO3_FORMAL := $(ECO3)/formal
 
-# usage: $(call eco3_timescale_proof,MUTANT), leaves the status in its folder
-define eco3_timescale_proof
+# Unit and further sources of each proof
+ECO3_PROOF_UNIT_timescale_pending  := volans_timescale
+ECO3_PROOF_FILES_timescale_pending := volans_pkg.sv volans_multiplier.sv
+ECO3_PROOF_UNIT_regfile_request    := volans_regfile
+ECO3_PROOF_FILES_regfile_request   := volans_pkg.sv volans_sync.sv
+ECO3_PROOF_UNIT_lane_early         := volans_lane
+ECO3_PROOF_FILES_lane_early        := volans_pkg.sv volans_code_generator.sv volans_lane_accumulators.sv \
+                                      volans_lane_record.sv volans_lane_swap.sv
+
+# Mutants that must be proved equivalent, and non-equivalent ones whose
+# proofs must fail
+ECO3_PROOFS      ?= timescale_pending_set regfile_wdata_request regfile_addr_request lane2_early_load_valid
+ECO3_PROOF_CASES ?= timescale_pending_inverted regfile_wdata_unloaded lane2_chctrl_load_valid
+
+eco3_proof_name = $(shell sed -n '1s/^Proof: \([a-z_]*\).*$$/\1/p' $(ECO3_MUTANT_DIR)/$(1).patch)
+
+# usage: $(call eco3_proof,MUTANT,PROOF,UNIT), leaves the status in
+# $(ECO3_FORMAL)/MUTANT/PROOF/status
+define eco3_proof
 rm -rf $(ECO3_FORMAL)/$(1) && mkdir -p $(ECO3_FORMAL)/$(1)/copy
+test -n "$(2)" -a -n "$(3)" || { echo "FAIL $(1): the patch names no known proof"; exit 1; }
 cp -r $(ECO3_SRC)/rtl $(ECO3_FORMAL)/$(1)/copy/
 patch -p1 -s -d $(ECO3_FORMAL)/$(1)/copy < $(ECO3_MUTANT_DIR)/$(1).patch
-! diff -q $(ECO3_SRC)/rtl/volans_timescale.sv $(ECO3_FORMAL)/$(1)/copy/rtl/volans_timescale.sv > /dev/null
-sed 's/^module volans_timescale$$/module volans_timescale_mutant/' $(ECO3_FORMAL)/$(1)/copy/rtl/volans_timescale.sv \
-    > $(ECO3_FORMAL)/$(1)/volans_timescale_mutant.sv
-cp $(ECO3_SRC)/rtl/volans_pkg.sv $(ECO3_SRC)/rtl/volans_multiplier.sv $(ECO3_SRC)/rtl/volans_timescale.sv \
-    tests/formal/timescale_pending.sv tests/formal/timescale_pending.sby $(ECO3_FORMAL)/$(1)/
-sed -i '/^  property /,/^  endproperty/d; /^  assert property/d' \
-    $(ECO3_FORMAL)/$(1)/volans_timescale.sv $(ECO3_FORMAL)/$(1)/volans_timescale_mutant.sv
-grep -c "^module volans_timescale_mutant$$" $(ECO3_FORMAL)/$(1)/volans_timescale_mutant.sv
-cd $(ECO3_FORMAL)/$(1) && timeout 1800 sby -f timescale_pending.sby > sby.log 2>&1 || true
-grep "summary:" $(ECO3_FORMAL)/$(1)/sby.log | cut -c1-160
+! diff -q $(ECO3_SRC)/rtl/$(3).sv $(ECO3_FORMAL)/$(1)/copy/rtl/$(3).sv > /dev/null
+sed 's/^module $(3)\([ (]\|$$\)/module $(3)_mutant\1/' $(ECO3_FORMAL)/$(1)/copy/rtl/$(3).sv \
+    > $(ECO3_FORMAL)/$(1)/$(3)_mutant.sv
+cp $(addprefix $(ECO3_SRC)/rtl/,$(ECO3_PROOF_FILES_$(2)) $(3).sv) tests/formal/$(2)[._]* $(ECO3_FORMAL)/$(1)/
+cd $(ECO3_FORMAL)/$(1) && sed -i '/^  property /,/^  endproperty/d; /assert property/{:join; /;$$/!{N; b join}; d}' \
+    $(ECO3_PROOF_FILES_$(2)) $(3).sv $(3)_mutant.sv
+cd $(ECO3_FORMAL)/$(1) && python3 $(CURDIR)/tests/formal/ungate_clocks.py $(ECO3_PROOF_FILES_$(2)) $(3).sv $(3)_mutant.sv
+cd $(ECO3_FORMAL)/$(1) && ! grep -l "volans_clock_gate\|assert property" $(ECO3_PROOF_FILES_$(2)) $(3).sv $(3)_mutant.sv
+grep -c "^module $(3)_mutant\b" $(ECO3_FORMAL)/$(1)/$(3)_mutant.sv
+cd $(ECO3_FORMAL)/$(1) && timeout 1800 sby -f $(2).sby > sby.log 2>&1 || true
+grep "summary:" $(ECO3_FORMAL)/$(1)/sby.log | cut -c1-160 || tail -5 $(ECO3_FORMAL)/$(1)/sby.log
+echo "$(1): $$(cat $(ECO3_FORMAL)/$(1)/$(2)/status 2>/dev/null || echo 'no status')"
 endef
+
+define eco3_newline
+
+
+endef
+
+eco3_proof_status = $(ECO3_FORMAL)/$(1)/$(call eco3_proof_name,$(1))/status
 
 .PHONY: eco3-proofs eco3-proof-case
 eco3-proofs: eco3-source
-	$(call eco3_timescale_proof,timescale_pending_set)
-	grep -qx "PASS.*" $(ECO3_FORMAL)/timescale_pending_set/timescale_pending/status
+	$(foreach mutant,$(ECO3_PROOFS),$(call eco3_proof,$(mutant),$(call eco3_proof_name,$(mutant)),$(ECO3_PROOF_UNIT_$(call eco3_proof_name,$(mutant))))$(eco3_newline))
+	test -n "$(ECO3_PROOFS)"
+	$(foreach mutant,$(ECO3_PROOFS),grep -qx "PASS.*" $(call eco3_proof_status,$(mutant))$(eco3_newline))
 
-# Must fail: the inverted load of product_pending, which test=timescale catches
+# Must fail: the proofs on mutants that are not equivalent
 eco3-proof-case: eco3-source
-	$(call eco3_timescale_proof,timescale_pending_inverted)
-	grep -qx "FAIL.*" $(ECO3_FORMAL)/timescale_pending_inverted/timescale_pending/status
+	$(foreach mutant,$(ECO3_PROOF_CASES),$(call eco3_proof,$(mutant),$(call eco3_proof_name,$(mutant)),$(ECO3_PROOF_UNIT_$(call eco3_proof_name,$(mutant))))$(eco3_newline))
+	test -n "$(ECO3_PROOF_CASES)"
+	$(foreach mutant,$(ECO3_PROOF_CASES),grep -qx "FAIL.*" $(call eco3_proof_status,$(mutant))$(eco3_newline))
