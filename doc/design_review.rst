@@ -20,8 +20,8 @@ mode and spare cells, Design Specification section 14) was reviewed on its
 specification text and RTL patch before the stage's first run, with RTL
 simulations and the cone script run on release 1.2's database, which added
 R30 to R37. Their fixes are in the documents, the bench patch, the
-configuration and the scan checks of release 1.3; the two tests still
-named as to be written (R30, R31) do not exist. Functional change 3
+configuration and the scan checks of release 1.3; the tests of R30 and
+R31 came with release 1.4. Functional change 3
 (``ERROR.SMP_LOSS``, Design Specification section 15) was reviewed on its
 specification text and RTL patch before the spare mapping ran, with RTL
 simulations of the sample front end and register file, the change's bench
@@ -347,9 +347,11 @@ The table lists every finding and where it stands.
      - Integration notes 7.5 state that a run cut by test mode is void: the
        host resets the chip, runs BIST again from step 1 and then writes
        the tables, since the macros hold a partial pattern.
-     - Not covered: a bench run that raises ``test_mode`` during BIST,
-       resets the chip and runs BIST again (expects 0x00000002), is still
-       to be written; the bench has no free run
+     - Covered since release 1.4: run ``bist_cut`` of the test-mode bench
+       patch (``make eco3-mutant-tests``) starts BIST, raises ``test_mode``
+       with scan clock pulses, leaves test mode in the stated order, resets
+       the chip and reads ``BIST_STATUS`` 0x00000002 after a second BIST; a
+       copy without the reset read 0x00070006
    * - R31
      - Leaving test mode with ``rst_n`` high, from a scan state with
        ``bist_en``, both ``bist_en_q`` and ``bist_en_qq`` flops, ``bist_men``
@@ -369,8 +371,12 @@ The table lists every finding and where it stands.
        exit. Integration notes 7.1 and section 14.1 state the exit order:
        clocks low, ``rst_n`` low, then ``test_mode`` and ``scan_en`` low,
        then ``clk_core`` started and ``rst_n`` released as in section 6.
-     - Not covered: a netlist simulation that leaves capture in that order
-       and then runs the BIST frames is still to be written
+     - Covered since release 1.4: ``scan-exit-bist-sim`` loads a scan
+       state with the guard flops and BIST enables at 1 into the final
+       netlists of releases 1.3 and 1.4, leaves test mode in the stated
+       order and runs the BIST frames (0x00000002, no rule break);
+       ``scan-exit-bist-case`` leaves with ``rst_n`` high and fails as it
+       must (12 of 12 macros break the rule)
    * - R32
      - With every macro held in test mode, the 704 read data registers
        (2 x 64 sample buffer, 8 x 64 state, 32 ring, 32 delay table bits)
@@ -499,11 +505,12 @@ The table lists every finding and where it stands.
        and checks the set edge, ``IRQ_STATUS.ERROR``, ``host_irq`` and a
        W1C in the set cycle inside the existing runs, since no time is
        left for a new one.
-     - Partly fixed: the bench patch is named outright in ``eco/eco3.mk``,
-       and ``test=sample_reset`` checks the bit, its interrupt, the write that
+     - Fixed: the bench patch is named outright in ``eco/eco3.mk``, and
+       ``test=sample_reset`` checks the bit, its interrupt, the write that
        leaves it set and its clear by the sample-path reset; ``make
-       eco3-function`` passes and runs in CI. Open: the bench takes about
-       37 of its 40 s
+       eco3-function`` passes and runs in CI. The patch also makes the
+       bench's class code lighter to build: the bench check took 27 to 30 s
+       against 34 to 37 s before (R033)
    * - R40
      - A toggle loses the count of flips while ``clk_core`` is stopped. In
        RTL simulation ``clk_core`` stopped, the FIFO filled and dropped 10

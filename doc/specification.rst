@@ -990,7 +990,14 @@ every sample edge; the flag changes far less often, once per reset), and
 ``t_r`` the setup slack of the path from the first stage to the second at
 the slow corner. The kit gives no metastability data, so ``tau`` = 50 ps
 and ``T_0`` = 100 ps are assumed, both larger than is usual for a 130 nm
-flop at 1.08 V.
+flop at 1.08 V. The stages ``spare_15_flop0`` and ``spare_21_flop0`` stand
+468 um apart (a 589 um route); the period of 8.51 ns less the uncertainty
+(0.25 ns), the first stage's clock-to-output (about 0.5 ns), the route
+(about 0.3 ns), the setup time (about 0.4 ns) and the clock skew (at most
+0.41 ns) leaves at least 6 ns of resolution time. With ``t_r`` = 6 ns the
+MTBF is e\ :sup:`120` / (10\ :sup:`-10` x 1.175 x 10\ :sup:`8` x 1.64 x
+10\ :sup:`7`) s, more than 10\ :sup:`39` years. The resolution time is an
+estimate from these figures, not a timed path.
 
 15.3 Patch and spares
 ---------------------

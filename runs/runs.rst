@@ -308,6 +308,56 @@ of all modes and corners.
      - not run
      - 1.020
      - `019-release-1.3 <019-release-1.3.rst>`_
+   * - R029
+     - change 3, sources only
+     - synthesis of the patch and the proven terms on release 1.3's nets
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 1.020
+     - `020-release-1.4 <020-release-1.4.rst>`_
+   * - R030
+     - change 3, commits 7c317f6 to 2ba7201
+     - eight runs of the metal-only stage on release 1.3's database (a to h)
+     - -0.190 (run d) to +0.157 (run h)
+     - not read
+     - +0.096 (run h)
+     - held wires; router 0 violations in runs d, g and h
+     - not run
+     - 1.020
+     - `020-release-1.4 <020-release-1.4.rst>`_
+   * - R031
+     - change 3, commit 71b7684
+     - whole sign-off of ``volans_eco3`` with ``--record``, SIGNOFF PASS, release 1.4
+     - +0.157 (func, slow)
+     - 0.000
+     - +0.096
+     - held wires
+     - 0 (router); 0 (decks, extra rules too)
+     - 1.020
+     - `020-release-1.4 <020-release-1.4.rst>`_
+   * - R032
+     - change 3, commit 71b7684
+     - own, scan and sample-loss checks of release 1.4 (``make eco3-checks``)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - 1.020
+     - `020-release-1.4 <020-release-1.4.rst>`_
+   * - R033
+     - change 3, sources only
+     - bench, mutant tests and proofs
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 1.020
+     - `020-release-1.4 <020-release-1.4.rst>`_
 
 Cell area is the synthesized standard-cell area, without macros (0.833 mm2)
 and pads (1.037 mm2), and before the scan swap, which adds 0.156 mm2.

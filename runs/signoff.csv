@@ -44,3 +44,18 @@ volans_eco2,setup_slack_ns,0.174704
 volans_eco2,synth_cells,62059
 volans_eco2,timed_endpoints,84902
 volans_eco2,wire_length_um,5.81053e+06
+volans_eco3,bench_block_cycles,24778
+volans_eco3,bench_channels,48
+volans_eco3,cell_area_um2,1.30245e+06
+volans_eco3,core_area_um2,3.78302e+06
+volans_eco3,die_area_um2,7.22406e+06
+volans_eco3,excepted_endpoints,3227
+volans_eco3,exceptions,30
+volans_eco3,hold_slack_ns,0.09622
+volans_eco3,max_delays_ns,47.02
+volans_eco3,period_ns,8.51
+volans_eco3,power_mw,48.7127
+volans_eco3,setup_slack_ns,0.157041
+volans_eco3,synth_cells,62085
+volans_eco3,timed_endpoints,84926
+volans_eco3,wire_length_um,5.81775e+06
