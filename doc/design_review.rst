@@ -509,8 +509,8 @@ The table lists every finding and where it stands.
        ``test=sample_reset`` checks the bit, its interrupt, the write that
        leaves it set and its clear by the sample-path reset; ``make
        eco3-function`` passes and runs in CI. The patch also makes the
-       bench's class code lighter to build: the bench check took 27 to 30 s
-       against 34 to 37 s before (R033)
+       bench's class code lighter to build: the bench check took 26.9 to
+       29.5 s against 34.1 to 35.9 s before (R033)
    * - R40
      - A toggle loses the count of flips while ``clk_core`` is stopped. In
        RTL simulation ``clk_core`` stopped, the FIFO filled and dropped 10

@@ -249,8 +249,10 @@ The bench patch of change 3 adds the sample-loss checks to
 (package wrappers of shared static methods, one method for the model's
 pass instead of 48 unrolled copies, a shallow copy of the model). The
 generated C++ shrank from 15.0 MB to 9.9 MB, and the sign-off's bench check
-took 26.9 to 30.3 s in five runs against 34.1 to 36.7 s in five runs before
-(limit 40 s), with every run's log otherwise unchanged. The test-mode runs
+(``--only lock,design,bench`` with 3 threads beside other jobs) took 26.9 to
+29.5 s in three runs against 34.1 to 35.9 s in five runs before (limit
+40 s), with every run's log otherwise unchanged. Inside R031, beside the
+sign-off's other checks on 8 threads, it took 40 s and passed. The test-mode runs
 below drive the scan clocks, which the sign-off's bench check refuses for
 clocks that the design declares without a period, so they run in the
 project's own target (``make eco3-mutant-tests``) on a copy with

@@ -59,7 +59,7 @@ with release 1.3's figure (run R026, repeated by R027) beside release 1.4's
 | No control output unknown after reset | pass | 0 of 5 outputs, 1,160 registers | 0 of 5 outputs, 1,162 registers | own check |
 | Sample loss flagged (new) | every drop | not present: 9 sample-loss checks fail | 0 errors, on RTL and final netlist | `test=sample_reset` |
 | Code epoch to tag, 1PPS latency, six passes, channels | 6 cycles, 3 cycles, 29,375, 48 | met (24,778 cycles, 48) | met (24,778 cycles, 48) | bench |
-| Bench time | 40 s | 39 s | 27 to 30 s (own runs), 40 s beside the sign-off's other checks | sign-off bench |
+| Bench time | 40 s | 39 s | 26.9 to 29.5 s alone (R033); 40 s beside the sign-off's other checks (R031) | sign-off bench |
 | Mutants caught, all / control | 85% / 70% | 100% / 95% | 96.7% / 95% | sign-off mutants |
 | Coverage, lines / branches | 90% / 90% | 97.5% / 95.3% | 97.5% / 95.4% | sign-off coverage |
 | Power, workload | none | 48.68 mW | 48.71 mW | sign-off power |
