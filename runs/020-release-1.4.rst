@@ -5,7 +5,7 @@
    =============================================================================
 
 ===================================
-R029 to R033 Release 1.4 (change 3)
+R029 to R034 Release 1.4 (change 3)
 ===================================
 
 All runs below were made with 8 threads in a clone whose ``build/`` held
@@ -313,12 +313,28 @@ target fails on a mutant that is not equivalent (``make eco3-proof-case``):
 The two ``hb_req`` mutants therefore stand proven under assumption U only,
 and the lane mutant under its model of the macro.
 
-6 Not run
+6 R034, release run of change 3
+===============================
+
+On the same build, at commit 498a637 (documents only after 71b7684),
+``signoff run signoff/volans_eco3.toml -j 12 --release`` ended in SIGNOFF
+PASS after 39 minutes, with the release bars (``release: true``) and the
+figures of R031 in the record (17 of 17 within their bounds)::
+
+   PASS  frozen       11 of 11 items passed, 367 s
+   PASS  slack        54 of 54 items passed, 935 s
+   PASS  mutants      2 of 2 items passed, 1312 s
+   PASS  drc          3 of 3 items passed, 1865 s
+   PASS  lvs          26 of 26 items passed, 1963 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS volans_eco3: 32 passed; not applicable: levels, faults
+
+7 Not run
 =========
 
 - No single ``make signoff SIGNOFF_FLAGS=--release`` from an empty build
-  has run releases 1.1 to 1.4 at one commit. R031 is a ``--record`` run on
-  the build of R023 to R027; release 1.4 has no ``--release`` run yet.
+  has run releases 1.1 to 1.4 at one commit. R031 and R034 ran on the
+  build of R023 to R027, whose release 1.3 database is that of R027.
 - The test-mode runs are not part of the sign-off's bench (scan clocks
   declared without a period), and the hb_req proofs rest on assumption U.
 - The new survivor of the sign-off's draw (lane 2's ``pass`` without reset)

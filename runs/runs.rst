@@ -338,6 +338,16 @@ of all modes and corners.
      - 0 (router); 0 (decks, extra rules too)
      - 1.020
      - `020-release-1.4 <020-release-1.4.rst>`_
+   * - R034
+     - change 3, commit 498a637 (build of 71b7684)
+     - whole sign-off of ``volans_eco3`` with ``--release``, SIGNOFF PASS, release 1.4
+     - +0.157 (func, slow)
+     - 0.000
+     - +0.096
+     - held wires
+     - 0 (router); 0 (decks)
+     - 1.020
+     - `020-release-1.4 <020-release-1.4.rst>`_
    * - R032
      - change 3, commit 71b7684
      - own, scan and sample-loss checks of release 1.4 (``make eco3-checks``)

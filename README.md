@@ -24,8 +24,9 @@ FIFO drops, revision 3 in `CONFIG`) is a metal-only change on release 1.3's
 spare cells: a scripted stage (`make eco3-final`, Design Specification
 section 15) that rewires 14 spares, adds, removes, moves and resizes no
 cell, and keeps every base layer and TopVia1 to TopMetal2. Its whole
-sign-off `signoff/volans_eco3.toml` with `--record` is run R031; its own,
-scan and test checks passed (R032, R033). Figures of release 1.4 below come
+sign-off `signoff/volans_eco3.toml` ended in SIGNOFF PASS with `--record`
+(R031) and with `--release` (R034, on the same build); its own, scan and
+test checks passed (R032, R033). Figures of release 1.4 below come
 from commit 71b7684 (run R031). Release 1.3 stays signed off with `--release`
 (R027). No single `make signoff` from an empty build has yet run releases
 1.1 to 1.4 at one commit.
@@ -83,7 +84,7 @@ patches in `eco/` and their own sign-off configurations.
 | 1.1 | new macro slots, global route without overflow | 252f539 | R015 to R017; rebuilt R018, R023 | SIGNOFF PASS, `--release` |
 | 1.2 | `PPS_DELAY`, revision 1 (change 1) | 673e03f | R019 to R022; rebuilt R024 | SIGNOFF PASS, `--release` |
 | 1.3 | macros idle in test mode, revision 2, 637 spare cells (change 2) | 87dd82a | R025 to R028 | SIGNOFF PASS, `--release` |
-| 1.4 | `ERROR.SMP_LOSS`, revision 3, metal-only on 14 spares (change 3) | 71b7684 | R029 to R033 | SIGNOFF PASS, `--record`; no `--release` run yet |
+| 1.4 | `ERROR.SMP_LOSS`, revision 3, metal-only on 14 spares (change 3) | 71b7684 | R029 to R034 | SIGNOFF PASS, `--release` (R034) |
 
 The records are [runs/016-release-1.1.rst](runs/016-release-1.1.rst),
 [runs/018-release-1.2.rst](runs/018-release-1.2.rst),
@@ -92,7 +93,7 @@ The records are [runs/016-release-1.1.rst](runs/016-release-1.1.rst),
 
 ## Open items
 
-- Release 1.4 has no `--release` run, and no single `make signoff` from an empty build has run releases 1.1 to 1.4 at one commit; R031 ran on the build of R023 to R027.
+- No single `make signoff` from an empty build has run releases 1.1 to 1.4 at one commit; R031 and R034 ran on the build of R023 to R027.
 - The test-mode runs (`make eco3-mutant-tests`, killing `hb_ack`, `step_go` and change 2's six survivors, and the R30 test) run outside the sign-off's bench, whose check refuses toggling scan clocks that the design declares without a period.
 - The `hb_req` mutants are proven only under the stated assumption that every unit ignores the two registers while unselected; the lane 2 `load_valid` proof abstracts the state macro.
 - The sign-off's draw of 1.4 leaves a new survivor, `pass` of lane 2's swap without reset, unanalysed.
