@@ -80,7 +80,6 @@ eco_destroy_wires $::eco_touched
 puts "ECO: global route update [incr ::eco_route_updates]"
 global_route -end_incremental {*}$route_weights -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
-set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing

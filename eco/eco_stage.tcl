@@ -1,6 +1,6 @@
 # =============================================================================
 # eco_stage.tcl
-# Functional change on the routed database of release 1.1
+# Functional change with new registers on a routed database
 # =============================================================================
 # Runs in the flow's environment with the routing settings.  ECO_CONE_TCL is
 # the edit script of cone_patch.py, CHAIN_MAP_START and CHAIN_MAP_FILE the
@@ -75,7 +75,6 @@ eco_destroy_wires $::eco_touched
 puts "ECO: global route update [incr ::eco_route_updates]"
 global_route -end_incremental {*}$route_weights -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
-set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing

@@ -36,8 +36,9 @@ export CTS_ARGS               = -sink_clustering_size 8 -max_skew 0.35 -apply_nd
 # Timing repair after the tree
 # -----------------------------------------------------------------------------
 
-# Port budgets follow the tree, so the repair runs in a hook after the
-# constraints are read again
+# Port budgets count from the clock's edge at the pad, so the delay of the
+# tree enters the port paths, and the repair runs in a hook that propagates
+# the clocks through the built tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(DESIGN_DIR)/post_cts.tcl
 

@@ -11,8 +11,8 @@ foreach corner {slow fast} {
 }
 read_db $::env(ODB_FILE)
 
-# The tree stands from this stage on, so budgets count from its mean arrival
-set ::clock_tree_built 1
+# The tree stands from this stage on, and its delay enters the port paths,
+# whose budgets count from the clock's edge at the pad
 foreach sdc $::env(SDC_FILES) {
     read_sdc $sdc
 }

@@ -3,9 +3,8 @@
 # Timing repair against the port budgets of the built tree
 # =============================================================================
 
-# The port budgets count from the mean arrival of the tree, so the
-# constraints are read again once it stands
-set ::clock_tree_built 1
+# Port budgets count from the clock's edge at the pad, so the delay of the
+# tree enters every port path once it stands and the clocks are propagated
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

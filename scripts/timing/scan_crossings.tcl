@@ -8,7 +8,6 @@ foreach lib $::env(LIB_FILES) {
 }
 read_db $::env(ODB_FILE)
 read_spef $::env(SPEF_FILE)
-set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
