@@ -61,7 +61,7 @@ built and are not committed.
    ``volans_max.spef``                As nominal, capacitance x 1.12               ``flow/views/parasitics.tcl``    Built, not committed
    ``volans_min.spef``                As nominal, capacitance x 0.88               ``flow/views/parasitics.tcl``    Built, not committed
    ``volans_func.sdc``                Functional constraints                       Copy of ``constraints/``         ``constraints/volans_func.sdc``
-   ``volans_shift.sdc``               Scan shift constraints                       Copy of ``constraints/``         ``constraints/volans_shift.sdc``
+   ``volans_shift.sdc``               Scan shift constraints as signed off         Join of ``constraints/`` files   ``constraints/volans_shift.sdc``
    ``volans_capture.sdc``             Scan capture constraints                     Copy of ``constraints/``         ``constraints/volans_capture.sdc``
    ``volans.lef``                     Die abstract with one opening per bond pad   ``flow/views/abstract.tcl``      ``views/volans.lef``
    ``volans_slow_1p08V_125C.lib``     Timing model at the slow corner              ``flow/views/timing_model.tcl``  ``views/``
@@ -83,6 +83,14 @@ chain map is traced through the layout and compared bit by bit with the
 chain map of the scan stitching. Either script stops on a mismatch. The
 extraction gives the nets between the pad cells and their bond pads no wire,
 so a timer keeps them at their pin loads.
+
+The constraint views are the files that the sign-off of the release reads.
+From release 1.3 on, ``volans_shift.sdc`` holds
+``constraints/volans_shift_idle_macros.sdc`` followed by
+``constraints/volans_shift.sdc``. The first sets ``volans_macros_idle``, so
+the second leaves out the 20 ns bound on the macro inputs, which are no
+endpoints while the macros are idle in test mode. The shift timing and IR
+reports read the view itself.
 
 Each Liberty model and each timing report takes one corner, with the
 libraries and extracted wires below. The Liberty models are written from the

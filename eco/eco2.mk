@@ -143,7 +143,7 @@ eco2-final: $(ECO2)/final.gds $(ECO2)/final.def $(ECO2)/final.v $(ECO2)/final.pn
 # -----------------------------------------------------------------------------
 
 ECO2_VIEWS_VARS := VIEWS_DEF=$(ECO2)/final.def VIEWS_GDS=$(ECO2)/final.gds VIEWS_CHAIN_MAP=$(ECO2)/chain_map.txt \
-                   VIEWS=$(ECO2)/views VIEWS_WORK=$(ECO2)/views_work VIEWS_SPARES=1
+                   VIEWS=$(ECO2)/views VIEWS_WORK=$(ECO2)/views_work VIEWS_SPARES=1 VIEWS_MACROS_IDLE=1
 
 .PHONY: eco2-views eco2-checks eco2-signoff eco2-frozen
 eco2-views: eco2-final

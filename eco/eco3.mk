@@ -175,7 +175,7 @@ eco3-final: $(ECO3)/final.gds $(ECO3)/final.def $(ECO3)/final.v $(ECO3)/final.pn
 # -----------------------------------------------------------------------------
 
 ECO3_VIEWS_VARS := VIEWS_DEF=$(ECO3)/final.def VIEWS_GDS=$(ECO3)/final.gds VIEWS_CHAIN_MAP=$(ECO3)/chain_map.txt \
-                   VIEWS=$(ECO3)/views VIEWS_WORK=$(ECO3)/views_work VIEWS_SPARES=1
+                   VIEWS=$(ECO3)/views VIEWS_WORK=$(ECO3)/views_work VIEWS_SPARES=1 VIEWS_MACROS_IDLE=1
 
 .PHONY: eco3-views eco3-checks eco3-signoff eco3-frozen eco3-shift-crossings
 eco3-views: eco3-final

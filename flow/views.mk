@@ -94,10 +94,18 @@ $(VIEWS_SPEFS) &: $(VIEWS_DEF) flow/views/parasitics.tcl $(VIEWS_COMMON)
 	    $(VIEWS_OPENROAD) flow/views/parasitics.tcl $(call views_log,parasitics,$(VIEWS_SPEFS))
 	grep -E "^(corner|extraction)" $(VIEWS_WORK)/parasitics.log
 
-# The sign-off's constraints as they stand
-$(VIEWS)/volans_%.sdc: constraints/volans_%.sdc
+# The constraints of each mode as its sign-off reads them.  Where the macros
+# are idle in test mode (VIEWS_MACROS_IDLE), the shift view opens with that
+# setting, which leaves out the bound on the macro inputs.
+VIEWS_MACROS_IDLE :=
+VIEWS_SDC_func     = constraints/volans_func.sdc
+VIEWS_SDC_shift    = $(if $(VIEWS_MACROS_IDLE),constraints/volans_shift_idle_macros.sdc) constraints/volans_shift.sdc
+VIEWS_SDC_capture  = constraints/volans_capture.sdc
+
+$(VIEWS)/volans_%.sdc: $(MODE_SDCS) constraints/volans_shift_idle_macros.sdc FORCE
 	mkdir -p $(@D)
-	cp $< $@
+	cat $(VIEWS_SDC_$*) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(VIEWS)/volans.lef: $(VIEWS_DEF) flow/views/abstract.tcl $(VIEWS_COMMON)
 	mkdir -p $(VIEWS) $(VIEWS_WORK)
@@ -154,9 +162,9 @@ $(VIEWS)/volans_spares.txt: $(VIEWS_DEF) flow/views/spare_map.tcl $(VIEWS_COMMON
 views_mode   = $(firstword $(subst _, ,$(1)))
 views_corner = $(patsubst $(call views_mode,$(1))_%,%,$(1))
 
-$(VIEWS)/timing_%.rpt: $(VIEWS_DEF) $(VIEWS_SPEFS) $(MODE_SDCS) flow/views/timing.tcl $(VIEWS_COMMON)
+$(VIEWS)/timing_%.rpt: $(VIEWS_DEF) $(VIEWS_SPEFS) $(VIEWS_SDCS) flow/views/timing.tcl $(VIEWS_COMMON)
 	$(VIEWS_ENV) $(call views_corner_env,$(call views_corner,$*)) MODE=$(call views_mode,$*) \
-	    SDC_FILES=constraints/volans_$(call views_mode,$*).sdc REPORT_FILE=$@ \
+	    SDC_FILES=$(VIEWS)/volans_$(call views_mode,$*).sdc REPORT_FILE=$@ \
 	    $(VIEWS_PNR) flow/views/timing.tcl $(call views_log,timing_$*,$@)
 	grep -E "^(setup|hold) " $(VIEWS_WORK)/timing_$*.log
 
@@ -170,8 +178,8 @@ VIEWS_SUPPLY_PADS := VDD sg13g2_IOPadVdd vdd VSS sg13g2_IOPadVss vss
 VIEWS_IR_func     := TOGGLE_RATE=0.1 POWER_SCALE=1.25 POWER_MW=$(VIEWS_WORKLOAD_MW)
 VIEWS_IR_shift    := TOGGLE_RATE=1.0 POWER_SCALE=1 POWER_MW=
 
-$(VIEWS)/ir_%.rpt: $(VIEWS_DEF) $(VIEWS_SPEFS) $(MODE_SDCS) flow/views/ir_drop.tcl $(VIEWS_COMMON)
-	$(VIEWS_ENV) $(call views_corner_env,typ_1p20V_25C) MODE=$* SDC_FILES=constraints/volans_$*.sdc \
+$(VIEWS)/ir_%.rpt: $(VIEWS_DEF) $(VIEWS_SPEFS) $(VIEWS_SDCS) flow/views/ir_drop.tcl $(VIEWS_COMMON)
+	$(VIEWS_ENV) $(call views_corner_env,typ_1p20V_25C) MODE=$* SDC_FILES=$(VIEWS)/volans_$*.sdc \
 	    IR_WORK=$(VIEWS_WORK)/ir SUPPLY_VOLTAGE=1.2 SUPPLY_PADS="$(VIEWS_SUPPLY_PADS)" $(VIEWS_IR_$*) REPORT_FILE=$@ \
 	    $(VIEWS_PNR) flow/views/ir_drop.tcl $(call views_log,ir_$*,$@)
 	grep -E "^(mode|VDD|VSS) " $(VIEWS_WORK)/ir_$*.log
