@@ -154,13 +154,16 @@ proc eco_net_has_load {net} {
     return 0
 }
 
-proc eco_sweep {} {
+# Cells that drive nothing, removed until none is left; names that match
+# keep stay
+proc eco_sweep {{keep ""}} {
     set removed {}
     while 1 {
         set dead {}
         foreach inst [$::eco_block getInsts] {
             set master [$inst getMaster]
             if {[$master getType] ne "CORE"} continue
+            if {[string match $keep [$inst getName]]} continue
             set outputs 0
             set live 0
             foreach iterm [$inst getITerms] {

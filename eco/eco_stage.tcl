@@ -6,6 +6,8 @@
 # the edit script of cone_patch.py, CHAIN_MAP_START and CHAIN_MAP_FILE the
 # chain maps before and after, ECO_REPORT the figures, and ECO_REPAIR_ARGS
 # the repair options that keep every placed cell where it stands.
+# ECO_KEEP_CELLS, a name pattern, marks cells of the start database that drive
+# nothing and must stay, such as spare cells.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_start.odb eco_start.sdc
@@ -39,8 +41,10 @@ remove_fillers
 set ::eco_route_updates 0
 global_route -start_incremental {*}$route_weights
 
+# Spare cells of the start database drive nothing and stay
+set keep_cells [expr {[info exists ::env(ECO_KEEP_CELLS)] ? $::env(ECO_KEEP_CELLS) : ""}]
 source $::env(ECO_CONE_TCL)
-set removed [eco_sweep]
+set removed [eco_sweep $keep_cells]
 puts "ECO: [llength $::eco_gates] gates and [llength $::eco_flops] registers added, [llength $removed] cells removed"
 
 # New cells sit where their nets pull them, then join a clock branch and a
