@@ -294,8 +294,11 @@ clean:
 # -----------------------------------------------------------------------------
 
 # Reads the sign-off's own layout and extraction of a whole run, one corner a
-# session; SIGNOFF_OUT names another run's folder
+# session; SIGNOFF_OUT names another run's folder and SHIFT_SDCS the shift
+# constraints that its sign-off reads
 SIGNOFF_OUT ?= build/signoff-full
+SHIFT_SDCS  ?= constraints/volans_shift.sdc
+MACROS_IDLE_SHIFT_SDCS := constraints/volans_shift_idle_macros.sdc constraints/volans_shift.sdc
 CROSSING_LIBS_slow = $(PNR_LIBS)
 CROSSING_LIBS_fast = $(PNR_FAST_LIBS)
 CROSSING_SPEF_slow = slow_1p08V_125C
@@ -308,7 +311,7 @@ shift-crossings:
 	    case $$corner in slow) libs="$(CROSSING_LIBS_slow)"; spef=$(CROSSING_SPEF_slow);; \
 	                     fast) libs="$(CROSSING_LIBS_fast)"; spef=$(CROSSING_SPEF_fast);; esac; \
 	    LIB_FILES="$$libs" ODB_FILE=$(SIGNOFF_OUT)/layout/final.odb SPEF_FILE=$(SIGNOFF_OUT)/parasitics/$$spef.spef \
-	    SDC_FILE=constraints/volans_shift.sdc $(OPENROAD) -no_init -threads 2 -exit scripts/timing/scan_crossings.tcl \
+	    SDC_FILES="$(SHIFT_SDCS)" $(OPENROAD) -no_init -threads 2 -exit scripts/timing/scan_crossings.tcl \
 	        > $(REPORTS)/shift_crossings_$$corner.rpt 2>&1 & done; wait
 	for corner in slow fast; do echo "corner $$corner"; grep -E "^(from|scan_clk)" $(REPORTS)/shift_crossings_$$corner.rpt \
 	    | grep -v " - *0 " ; done

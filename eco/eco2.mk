@@ -195,7 +195,8 @@ eco2-signoff: eco2-views
 # Shift paths between scan groups on the sign-off's layout of the change
 .PHONY: eco2-shift-crossings
 eco2-shift-crossings:
-	$(MAKE) --no-print-directory shift-crossings SIGNOFF_OUT=build/signoff-eco2 REPORTS=$(ECO2_REPORTS)
+	$(MAKE) --no-print-directory shift-crossings SIGNOFF_OUT=build/signoff-eco2 REPORTS=$(ECO2_REPORTS) \
+	    SHIFT_SDCS="$(MACROS_IDLE_SHIFT_SDCS)"
 
 # The frozen table names every cell that the stage removed; the committed
 # copy is compared with one written from the build

@@ -217,7 +217,8 @@ eco3-signoff: eco3-views
 
 # Shift paths between scan groups on the sign-off's layout of the change
 eco3-shift-crossings:
-	$(MAKE) --no-print-directory shift-crossings SIGNOFF_OUT=build/signoff-eco3 REPORTS=$(ECO3_REPORTS)
+	$(MAKE) --no-print-directory shift-crossings SIGNOFF_OUT=build/signoff-eco3 REPORTS=$(ECO3_REPORTS) \
+	    SHIFT_SDCS="$(MACROS_IDLE_SHIFT_SDCS)"
 
 # The frozen table names every used spare flop; the committed copy is
 # compared with one written from the build

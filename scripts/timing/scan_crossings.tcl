@@ -8,7 +8,9 @@ foreach lib $::env(LIB_FILES) {
 }
 read_db $::env(ODB_FILE)
 read_spef $::env(SPEF_FILE)
-read_sdc $::env(SDC_FILE)
+foreach sdc $::env(SDC_FILES) {
+    read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 
 # -----------------------------------------------------------------------------
