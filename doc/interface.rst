@@ -121,6 +121,7 @@ reset: such a transfer is ignored and a read returns zero.
    Chip reset            ``rst_n`` low                         Every register to its reset value. Released through
                                                                a two-stage synchronizer in the core and sample
                                                                domains. Any SPI frame in progress is cut (2.1).
+                                                               The macros keep their contents.
    Sample-path reset     ``CTRL.SMP_RST`` = 1                  Sample capture, FIFO and buffer writer held idle.
                                                                See 2.2.
    Tracking reset        ``CTRL.TRK_RST`` = 1                  Lanes, measurement unit and dump writer held idle,
@@ -202,7 +203,9 @@ it rises.
    =========================  ======  ============================================================
 
 A write takes effect for each data word once its 32nd bit has been
-sampled. ``spi_cs_n`` may rise at the falling edge that follows that rising
+sampled. It is performed within 8 core cycles of that ``spi_sclk`` edge, or,
+for a state macro, when the swap that it meets ends (5.1). ``spi_cs_n`` may
+rise at the falling edge that follows that rising
 edge, or later, and the word is still written. A partial word at the end of
 a frame is discarded.
 
@@ -230,7 +233,7 @@ address that is not listed is ignored, and a read returns zero.
    ``0x0000-0x00FF``     Control and status registers (section 4)
    ``0x0200-0x03FF``     Dump ring window, 512 words (section 6.1)
    ``0x0400-0x04FF``     Delay-correction table, 256 words (section 6)
-   ``0x1000-0x14FF``     Lane state macros, ``0x1000 + 0x80 x lane + 2 x word + half``
+   ``0x1000-0x13FF``     Lane state macros, ``0x1000 + 0x80 x lane + 2 x word + half``
                          (section 5), ``half`` 0 for bits 31:0 and 1 for bits 63:32
    ====================  =======================================================
 
@@ -239,7 +242,8 @@ address that is not listed is ignored, and a read returns zero.
 
 Bits not listed read as zero and are ignored on write. RW registers read
 back what was written, WO registers read as zero, and W1C bits are cleared
-by writing 1.
+by writing 1. An event in the cycle of a W1C write that clears its bit
+leaves the bit set.
 
 .. table:: Register map
 
@@ -256,7 +260,8 @@ by writing 1.
    0x0007    ``DUMP_IRQ_LEVEL``  RW      0               [9:0] ring level for the dump interrupt, 0 off
    0x0008    ``BLOCK_CYCLES``    RO      0               [15:0] core cycles of the last block's six passes
    0x0009    ``BLOCK_COUNT``     RO      0               [31:0] blocks processed since tracking reset
-   0x000A    ``BLOCK_TAG_SEC``   RO      0               Newest start tag, seconds; the read latches ``BLOCK_TAG_FRAC``
+   0x000A    ``BLOCK_TAG_SEC``   RO      0               Newest start tag, seconds, zero from a sample-path reset
+                                                         until the next block starts; the read latches ``BLOCK_TAG_FRAC``
    0x000B    ``BLOCK_TAG_FRAC``  RO      0               Start-tag fraction latched by the last ``BLOCK_TAG_SEC`` read
    0x0010    ``DUMP_POP``        WO      --              Removes the given number of words from the ring (6.1)
    0x0011    ``DUMP_LEVEL``      RO      0               [9:0] words of complete records in the ring
@@ -296,6 +301,9 @@ by writing 1.
    0x0041    ``BIST_STATUS``     RO      0               [0] busy, [1] done, [2] fail, [31:16] macro fails
    ========  ==================  ======  ==============  ===============================================
 
+Bits of channels 48 to 63 read zero in ``CH_ENABLE1``, ``CH_RESTART1`` and
+``STALE1``, and read back in ``FILT_SEL1``, where they select nothing.
+
 ``CONFIG`` reads 0x00033008 for eight lanes, with 48 channels, at design
 revision 3 (release 1.4). The revision field reads 2 on release 1.3, 1 on
 release 1.2 and 0 on release 1.1. Revision 3 adds ``ERROR.SMP_LOSS`` (4.3).
@@ -319,7 +327,10 @@ filter.
    =====  ===========  =====  ==================================================
    0      ``SMP_RST``  1      Sample path held in reset (2.2)
    1      ``TRK_RST``  1      Tracking engine held in reset (2.3)
-   2      ``FILT_EN``  0      Clock filter takes measurements and runs (7.3)
+   2      ``FILT_EN``  0      Clock filter takes measurements and runs (7.3);
+                              cleared, it takes no measurement and ends no
+                              interval, but finishes an interval that has
+                              ended and the measurements queued
    3      ``PPS_EN``   0      ``pps_out`` enabled, else low
    4      ``TP_EN``    0      ``tp_out`` enabled, else low
    =====  ===========  =====  ==================================================
@@ -331,14 +342,14 @@ filter.
 
 .. table:: STATUS bits
 
-   =====  ===============  ============================================
+   =====  ===============  ==============================================
    Bit    Name             Meaning
-   =====  ===============  ============================================
+   =====  ===============  ==============================================
    0      ``BIST_BUSY``    BIST running
    1      ``FILT_BUSY``    Filter processing a measurement or interval
    2      ``LANES_BUSY``   Lanes processing a block
-   3      ``RING_EMPTY``   No complete record in the dump ring
-   =====  ===============  ============================================
+   3      ``RING_EMPTY``   No word in the dump ring (``DUMP_LEVEL`` is 0)
+   =====  ===============  ==============================================
 
 4.3 ERROR
 ---------
@@ -415,7 +426,8 @@ Writing 1 to a bit of ``CH_RESTART0`` or ``CH_RESTART1`` requests a restart.
 The bit reads as 1 until the channel's next pass starts. That pass loads
 the channel's state from its restart words instead of its saved state words,
 clears the channel's accumulators, counters and stale flag, and clears the
-request bit. Writing 0 has no effect.
+request bit. A request for a disabled channel waits for its first pass with
+``CH_ENABLE`` set. Writing 0 has no effect.
 
 4.6 FILT_CTRL
 -------------
@@ -451,7 +463,7 @@ and the lane saves them as zero.
    0     CHCTRL     [0]         Band: 0 B1, 1 S-band
    0     CHCTRL     [6:1]       B1 PRN, 1 to 37
    0     CHCTRL     [7]         Two-way delay correction for the filter (7.3)
-   0     CHCTRL     [12:8]      Dump interval in code epochs, 1 to 20 (0 acts as 1)
+   0     CHCTRL     [12:8]      Dump interval in code epochs, 1 to 20 (0 records at every epoch)
    0     CHCTRL     [16:13]     Accumulation shift before saturation, 0 to 15
    0     CHCTRL     [28:17]     Frame length in code epochs, 0 for no frame epochs
    0     CHCTRL     [40:29]     Frame count loaded at restart
@@ -532,7 +544,9 @@ record arbiter into the dump ring, a 512-word circular buffer.
    0     [23:8]      Epoch count after this epoch
    0     [24]        Frame epoch
    0     [25]        Tag invalid: channel stale, or block stepped (7.2)
-   0     [26]        Overrun: an earlier record of this lane was lost (6.3)
+   0     [26]        Overrun: a record epoch of this lane since its last
+                     record found the slot full (6.3). A record lost to a
+                     full ring flags none.
    0     [27]        Band
    0     [28]        Two-way delay correction of the channel
    1     [15:0]      Prompt in-phase, after shift and saturation
@@ -596,10 +610,12 @@ record epoch, so the next record covers only the samples after it. A pass starts
 
 The time scale is the upper 64 bits of a 96-bit accumulator: 32 bits of
 seconds and 32 bits of fraction, followed by 32 hidden fraction bits. Every
-core cycle adds ``TS_INC`` less the filter's frequency trim. The reset value
-of ``TS_INC`` is the nominal increment for 117.5 MHz, 2\ :sup:`64` / 117.5e6
-rounded, 0x248D8BB779. The trim step is 6.4e-12 of the rate. The time scale
-starts from zero when ``rst_n`` is released.
+core cycle adds ``TS_INC`` less the filter's frequency trim. A new value of
+either half of ``TS_INC``, and a new trim, reach the increment within 40 core
+cycles, one half at a time. The reset value of ``TS_INC`` is the nominal
+increment for 117.5 MHz, 2\ :sup:`64` / 117.5e6 rounded, 0x248D8BB779. The
+trim step is 6.4e-12 of the rate. The time scale starts from zero when
+``rst_n`` is released.
 
 7.2 Host step
 -------------
@@ -621,12 +637,17 @@ The filter takes the tag of every valid record of a channel selected in
 ``FILT_SEL0`` or ``FILT_SEL1``, subtracts the channel's delay from the
 delay-correction table, wraps the result into plus or minus half the
 channel's code period, averages the results over each interval, and runs
-one step of a two-state Kalman filter at the end of each interval. With
+one step of a two-state Kalman filter at the end of each interval. It takes
+the tag when the record leaves the lane's slot, also for a record that the
+ring has no room for or that a tracking reset then empties. With
 ``FILT_CTRL.STEER`` set, it moves the time scale by at most
 ``FILT_SLEW_MAX`` per interval and moves its frequency estimate into the
 increment trim. Section 7 of the specification gives each operation to the
 bit. Measurements wait in a queue of eight, and a measurement that finds
-the queue full is lost and counted in ``FILT_DROPS``.
+the queue full is lost and counted in ``FILT_DROPS``. While an interval is
+computed, ``FILT_PHASE``, ``FILT_FREQ``, ``FILT_P11`` and ``FILT_TRIM`` may
+show a partial result. They hold the interval's result once
+``IRQ_STATUS.FILTER`` is set.
 
 7.4 Delay-correction table
 --------------------------

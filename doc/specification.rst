@@ -229,10 +229,10 @@ the writer takes the block's first sample from the FIFO. When the writer
 takes the first sample of block ``b+1``, block ``b`` is complete and its
 duration ``D = T(b+1) - T(b)`` is known.
 
-The lanes take a complete block when they are idle, and hold its buffer
-until their sixth pass ends. One block lasts 29,375 core cycles and six
-passes take at most 24,898, so the writer never meets the buffer that the
-lanes hold. A block is marked stepped when a host step of the time scale
+The lanes take a complete block in the first cycle after its next start
+tag is captured in which they are idle, and hold its buffer until their
+sixth pass ends. One block lasts 29,375 core cycles and six passes take at
+most 24,928, so the writer never meets the buffer that the lanes hold. A block is marked stepped when a host step of the time scale
 falls between its start tag and the next, or when ``D`` is 2\ :sup:`24` or
 more.
 
@@ -335,7 +335,7 @@ accumulated.
    if frame_length != 0:
        frame_count = frame_count + 1                            (12 bits)
        if frame_count == frame_length: frame_count = 0; frame_epoch = 1
-   if since_record >= max(dump_interval, 1) or frame_epoch:
+   if since_record >= dump_interval or frame_epoch:
        since_record = 0
        write a record of the six accumulators as they stand
        set all six accumulators to 0
@@ -504,13 +504,18 @@ range, ``satu`` to 0 to 2\ :sup:`32` - 1, ``>>>`` is an arithmetic shift
    theta = theta - slew ; apply slew to the time scale
    trim  = sat(trim + phi) ; phi = 0
 
-``q11`` and ``q22`` are ``FILT_Q11`` and ``FILT_Q22``. The engine has one
+``q11`` and ``q22`` are ``FILT_Q11`` and ``FILT_Q22``. A write of
+``INTERVAL``, ``FILT_Q11``, ``FILT_Q22`` or ``FILT_SLEW_MAX`` takes effect at
+once, also on the later steps of a computation under way. The engine has one
 32 x 32 multiplier and an iterative divider and takes at most 400 cycles an
 interval, against at least 114,746 cycles in the shortest interval. A
 filter reset sets ``theta``, ``phi``, ``p12``, ``trim``, the sum and the count
 to 0, ``p11`` and ``p22`` to their initial registers, and empties the queue.
 A host step of the time scale empties the queue, clears the sum and count,
-and sets ``theta = sat(theta - step)``.
+and sets ``theta = sat(theta - step)``. A step that comes after an interval
+has ended acts once that interval's update is done, and the interval keeps
+its sum. A step that itself ends an interval acts before that interval's
+prediction, and the interval's sum is empty.
 
 8 Memories
 ==========
