@@ -113,14 +113,22 @@ class Netlist:
 
     # Spare cells are no part of the logic: their outputs drive nothing and
     # their inputs sit on tie nets of their own
-    def drop_prefix(self, prefix):
-        for name in [name for name in self.insts if name.startswith(prefix)]:
+    def drop_prefix(self, prefix, keep=()):
+        for name in [name for name in self.insts if name.startswith(prefix) and name not in keep]:
             cell, connections = self.insts.pop(name)
             for pin, net in connections.items():
                 if self.drivers.get(net) == (name, pin):
                     del self.drivers[net]
                 elif (name, pin) in self.loads.get(net, []):
                     self.loads[net].remove((name, pin))
+
+    def rename(self, name, new_name):
+        cell, connections = self.insts.pop(name)
+        self.insts[new_name] = (cell, connections)
+        for pin, net in connections.items():
+            if self.drivers.get(net) == (name, pin):
+                self.drivers[net] = (new_name, pin)
+            self.loads[net] = [(new_name if load == name else load, load_pin) for load, load_pin in self.loads.get(net, [])]
 
     @staticmethod
     def direction(pins_of, pin):
@@ -637,7 +645,7 @@ def tcl_name(name):
     return "{" + name + "}"
 
 
-def write_tcl(path, old, new, added, changed, cover):
+def write_tcl(path, old, new, added, changed, cover, start_names=None):
     old_flops = flops_by_base(old)
     roots = []
     for name in added:
@@ -716,6 +724,11 @@ def write_tcl(path, old, new, added, changed, cover):
         for pin in pins:
             net = new.insts[name][1][pin]
             lines.append(f"eco_rewire {tcl_name(start_name)} {pin} {tcl_name(PREFIX + net)}")
+
+    # registers that stand in the start database under a spare cell's name
+    if start_names:
+        words = {tcl_name(name): tcl_name(start) for name, start in start_names.items()}
+        lines = [" ".join(words.get(word, word) for word in line.split(" ")) for line in lines]
     open(path, "w").write("\n".join(lines) + "\n")
     return gates, leaves, reused, roots
 
@@ -746,9 +759,10 @@ def reset_sibling(new, old_flops, name, net):
     return sibling(new, old_flops, name, net, "RESET_B")
 
 
-def read_failing(path):
+def read_failing(path, short_list=False):
     """Registers whose data input differs, and macro input pins that differ
-    (named INSTANCE.PIN by the check)."""
+    (named INSTANCE.PIN by the check). With short_list the check may list
+    fewer points than it counts."""
     report = json.load(open(path))
     diagnosis = report.get("diagnosis")
     if not diagnosis or "failing" not in diagnosis or diagnosis.get("undecided", 1):
@@ -765,7 +779,8 @@ def read_failing(path):
         if ":" in candidate or not name or not re.fullmatch(r"[A-Z][A-Z0-9_]*(\[\d+\])?", pin):
             raise SystemExit(f"cone_patch: failing point {candidate} is neither a data input nor a macro pin")
         macro_pins.add((name, pin))
-    if len(failing) + len(macro_pins) != diagnosis.get("failing_found"):
+    listed = len(failing) + len(macro_pins)
+    if listed > diagnosis.get("failing_found") or (listed < diagnosis.get("failing_found") and not short_list):
         raise SystemExit(f"cone_patch: {path} counts {diagnosis.get('failing_found')} failing points and lists "
                          f"{len(failing) + len(macro_pins)}")
     return failing, macro_pins
@@ -785,6 +800,12 @@ def main():
     parser.add_argument("--prefix", default=PREFIX, help="start of the names of new cells and nets")
     parser.add_argument("--spares", default=None,
                         help="prefix of the start database's spare cells, which are left out of the old netlist")
+    parser.add_argument("--spare-map", default=None,
+                        help="assignment report of an earlier metal-only change: the spares that it used stay, "
+                             "and its spare flops are read as the registers that they hold")
+    parser.add_argument("--short-list", action="store_true",
+                        help="the check may list fewer failing points than it counts, where the others read "
+                             "an added register")
     parser.add_argument("--layout-old", action="store_true",
                         help="the old netlist is a layout's: its named cells that the new netlist lacks "
                              "(repair buffers, clock and hold cells) are gates, not cone inputs")
@@ -794,13 +815,35 @@ def main():
     directions = read_directions(args.libs)
     old = Netlist(args.old, directions)
     new = Netlist(args.new, directions)
+    # Spare cells that an earlier change used stay, and its spare flops take
+    # the names of the registers that they hold
+    used = {}
+    if args.spare_map:
+        for line in open(args.spare_map):
+            words = line.split()
+            if len(words) == 6 and args.spares and words[0].startswith(args.spares) and words[0] in old.insts:
+                used[words[0]] = words[5] if words[1] == "flop" else None
+        if not used:
+            raise SystemExit(f"cone_patch: {args.spare_map} names no used spare of the old netlist")
     if args.spares:
-        old.drop_prefix(args.spares)
+        old.drop_prefix(args.spares, keep=used)
+    start_names = {}
+    for spare, register in used.items():
+        if register:
+            old.rename(spare, register)
+            start_names[register] = spare
     if args.layout_old:
         named = {name for name in new.insts if not GENERATED.match(name)}
         old.shared = new.shared = {name for name in old.insts if not GENERATED.match(name)} & named
-    failing, macro_pins = read_failing(args.failing)
+    failing, macro_pins = read_failing(args.failing, args.short_list)
     added, changed, removed = changed_registers(old, new, failing, macro_pins)
+
+    # The registers that read an added register are taken as changed anyway,
+    # and with them the changed endpoints must reach the check's count
+    found = json.load(open(args.failing))["diagnosis"]["failing_found"]
+    endpoints = sum(len(pins) for _, _, pins in changed)
+    if endpoints < found:
+        raise SystemExit(f"cone_patch: the check counts {found} failing points, and the patch changes {endpoints}")
     if removed:
         raise SystemExit(f"cone_patch: {len(removed)} registers removed, which this script does not patch")
     if not added and not changed:
@@ -813,7 +856,7 @@ def main():
     def cover(roots):
         return reuse_cover(old, new, roots, start, functions, prover, rounds.append)
 
-    gates, leaves, reused, roots = write_tcl(args.tcl, old, new, added, changed, cover)
+    gates, leaves, reused, roots = write_tcl(args.tcl, old, new, added, changed, cover, start_names)
     prover.close()
     full_gates, _ = cone(new, [net for _, _, net in roots])
 

@@ -197,6 +197,10 @@ proc eco_clock_tree {root} {
 # of the sibling's leaf parent in the same tree, with the same inversions and
 # room under the fanout limit; the nearest such net is taken.  Each buffer
 # drives a cluster of at most eight new registers, taken in order along x.
+# The clock cells are named from ECO_CLOCK_PREFIX, so that a later change on
+# the same database names its own apart.
+set ::eco_clock_prefix [expr {[info exists ::env(ECO_CLOCK_PREFIX)] ? $::env(ECO_CLOCK_PREFIX) : "eco1_"}]
+
 proc eco_clock_join {flops} {
     set block [ord::get_db_block]
     set fanout_limit 8
@@ -266,8 +270,8 @@ proc eco_clock_join {flops} {
                 set best_distance 0
             }
             incr index
-            set buffer [odb::dbInst_create $block $leaf_master eco1_clkbuf_$index]
-            set net [odb::dbNet_create $block eco1_clknet_$index]
+            set buffer [odb::dbInst_create $block $leaf_master ${::eco_clock_prefix}clkbuf_$index]
+            set net [odb::dbNet_create $block ${::eco_clock_prefix}clknet_$index]
             $net setSigType CLOCK
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
@@ -325,8 +329,8 @@ proc eco_clock_branch {block root depth inversions flops index} {
     if {$best eq "NULL"} {
         utl::error ECO 14 "no net at depth [expr {$depth - 1}] below [$root getName] has room for a branch buffer"
     }
-    set buffer [odb::dbInst_create $block $cell eco1_clkbranch_$index]
-    set net [odb::dbNet_create $block eco1_clkbranch_net_$index]
+    set buffer [odb::dbInst_create $block $cell ${::eco_clock_prefix}clkbranch_$index]
+    set net [odb::dbNet_create $block ${::eco_clock_prefix}clkbranch_net_$index]
     $net setSigType CLOCK
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
