@@ -3,6 +3,9 @@
 # Added registers into the scan chains of their clock group
 # =============================================================================
 
+# Clock group and branch of a register, from the clock mux that drives its
+# tree: a core mux gives its own group, the sample mux group 0 and the SPI
+# mux group 3, as the chain map names them
 proc eco_clock_group {inst} {
     set net [[$inst findITerm CLK] getNet]
     set inversions 0
@@ -10,11 +13,19 @@ proc eco_clock_group {inst} {
         set driver [[eco_clock_driver $net] getInst]
         set name [$driver getName]
         set master [[$driver getMaster] getName]
+        set branch ""
         if {[regexp {^u_core\.u_clkrst\.u_core_mux(\d)\.u_cell$} $name -> group]} {
+            set branch core
+        } elseif {$name eq "u_core.u_clkrst.u_smp_mux.u_cell"} {
+            lassign {0 sample} group branch
+        } elseif {$name eq "u_core.u_clkrst.u_spi_mux.u_cell"} {
+            lassign {3 spi} group branch
+        }
+        if {$branch ne ""} {
             if {$inversions % 2} {
-                utl::error ECO 30 "[$inst getName] takes the falling core edge"
+                utl::error ECO 30 "[$inst getName] takes the falling edge of its clock"
             }
-            return $group
+            return [list $group $branch]
         }
         if {[string match sg13g2_inv_* $master]} {
             incr inversions
@@ -50,10 +61,11 @@ proc eco_read_chains {path} {
     return [list $headers $chains]
 }
 
-# The added registers of each clock group are split between the group's two
-# chains, each half entering after the chain flop of the same branch nearest
-# to its centre.  The chains keep their lengths within the 10% limit when the
-# halves are equal.
+# The added registers of each clock group and branch are split between the
+# group's two chains, each half entering after the chain flop of the same
+# branch nearest to its centre, or in the other chain where one has no flop
+# of that branch.  The chains keep their lengths within the 10% limit when
+# the halves are equal.
 proc eco_scan_join {flops start_map map_path} {
     set block [ord::get_db_block]
     lassign [eco_read_chains $start_map] headers chains
@@ -61,30 +73,35 @@ proc eco_scan_join {flops start_map map_path} {
     foreach flop $flops {
         dict lappend by_group [eco_clock_group $flop] $flop
     }
-    dict for {group members} $by_group {
+    dict for {key members} $by_group {
+        lassign $key group branch
         set members [lsort -command eco_by_x $members]
         set half [expr {([llength $members] + 1) / 2}]
         set parts [list [lrange $members 0 [expr {$half - 1}]] [lrange $members $half end]]
-        foreach chain [list [expr {2 * $group}] [expr {2 * $group + 1}]] part $parts {
+        set pair [list [expr {2 * $group}] [expr {2 * $group + 1}]]
+        foreach first $pair part $parts {
             if {![llength $part]} continue
-            set entries [dict get $chains $chain]
             lassign [eco_centre $part] x y
             set best -1
-            set best_distance 0
-            for {set index 0} {$index < [llength $entries] - 1} {incr index} {
-                set here [lindex $entries $index]
-                set next [lindex $entries [expr {$index + 1}]]
-                if {[lindex $here 0] ne "flop" || [lindex $next 0] ne "flop"} continue
-                if {[lrange $here 3 5] ne [list $group core rise] || [lrange $next 3 5] ne [list $group core rise]} continue
-                lassign [[eco_find_inst [lindex $here 2]] getLocation] fx fy
-                set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-                if {$best < 0 || $distance < $best_distance} {
-                    set best $index
-                    set best_distance $distance
+            foreach chain [list $first {*}[lsearch -all -inline -not $pair $first]] {
+                set entries [dict get $chains $chain]
+                set best_distance 0
+                for {set index 0} {$index < [llength $entries] - 1} {incr index} {
+                    set here [lindex $entries $index]
+                    set next [lindex $entries [expr {$index + 1}]]
+                    if {[lindex $here 0] ne "flop" || [lindex $next 0] ne "flop"} continue
+                    if {[lrange $here 3 5] ne [list $group $branch rise] || [lrange $next 3 5] ne [list $group $branch rise]} continue
+                    lassign [[eco_find_inst [lindex $here 2]] getLocation] fx fy
+                    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+                    if {$best < 0 || $distance < $best_distance} {
+                        set best $index
+                        set best_distance $distance
+                    }
                 }
+                if {$best >= 0} break
             }
             if {$best < 0} {
-                utl::error ECO 33 "chain $chain has no place on branch $group"
+                utl::error ECO 33 "no chain of group $group has a place on branch $branch"
             }
             set previous [eco_find_inst [lindex $entries $best 2]]
             set following [eco_find_inst [lindex $entries [expr {$best + 1}] 2]]
@@ -104,7 +121,7 @@ proc eco_scan_join {flops start_map map_path} {
             eco_touch $scan_enable
             set inserted {}
             foreach flop $ordered {
-                lappend inserted [list flop - [string map {\\\[ \[ \\\] \]} [$flop getName]] $group core rise]
+                lappend inserted [list flop - [string map {\\\[ \[ \\\] \]} [$flop getName]] $group $branch rise]
             }
             dict set chains $chain [concat [lrange $entries 0 $best] $inserted [lrange $entries [expr {$best + 1}] end]]
             puts [format "ECO: %d registers into chain %d after %s (%.1f um)" [llength $ordered] $chain \
