@@ -323,7 +323,7 @@ shift-crossings:
 CI_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci function
-ci: function eco-function eco2-function eco3-function place picture check-floorplan equivalence early check-selftest
+ci: function eco4-function place picture check-floorplan equivalence early check-selftest
 
 function:
 	signoff run signoff/volans.toml -j $(THREADS) --out build/signoff-ci --only $(CI_CHECKS)
@@ -332,17 +332,22 @@ function:
 # Whole sign-off
 # -----------------------------------------------------------------------------
 
-# Every stage from the committed files to the GDS, then the sign-off command
-# in all modes and the design checks on the final database and netlist, for
-# release 1.1, then for functional change 1 on its database and functional
-# change 2 on that one.  Each part runs even when an earlier one fails, and
-# the target fails if any did.
+# Every stage from the committed files to the GDS of release 1.5: release
+# 1.1's layout, changes 1 to 3 each on the database of the one before, and
+# change 4 on release 1.4's.  The sign-off command, the own and scan checks
+# and the change's tests then run on release 1.5.  Each part runs even when
+# an earlier one fails, and the target fails if any did.
 SCAN_MAKE := $(MAKE) --no-print-directory -f scripts/scan/scan.mk THREADS=$(THREADS)
 
 # --record or --release for the sign-off command
 SIGNOFF_FLAGS ?=
 
 signoff: all
+	$(MAKE) --no-print-directory eco4-signoff
+
+# The sign-offs of releases 1.1 to 1.4, which release 1.5 does not need
+.PHONY: signoff-earlier
+signoff-earlier: all
 	status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/volans.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-full || status=1; \
@@ -364,3 +369,4 @@ include eco/eco2.mk
 include eco/eco3.mk
 include eco/eco3_bench.mk
 include eco/eco3_tests.mk
+include eco/eco4.mk

@@ -179,6 +179,14 @@ while the lanes are held. The contents of the state macros are kept. After
 the reset ends, the lanes start on the next block whose next start tag is
 captured after the release.
 
+A tracking reset marks every channel stale, as a sample gap does (2.2),
+because the lanes skip the blocks that complete during the reset, and a
+reset that cuts a pass or a write-back of state words leaves channels whose
+words no longer match the signal. The bits of all 48 channels in
+``STALE0`` and ``STALE1`` are set within two core cycles of the write of
+``TRK_RST`` = 1, and each stays set until the host restarts its channel
+(``CH_RESTART``).
+
 3 SPI
 =====
 
@@ -213,7 +221,17 @@ In a read, the first data bit is driven after the falling edge that follows
 the 40th rising edge of the frame. The 16 dummy clocks (800 ns at 20 MHz,
 94 core cycles) cover the longest wait of any read, which is 60 core
 cycles. In a burst, the next word is read while the current word is
-shifted out.
+shifted out, from the first rising edge of the current word's data on.
+
+The host takes a data word when it gives the first rising edge of that
+word's data. Only a word that the host takes is a host read: a
+``TS_SEC`` or ``BLOCK_TAG_SEC`` word latches its fraction (the value of
+the moment the word was read) into ``TS_FRAC`` or ``BLOCK_TAG_FRAC`` once
+it is taken, and a macro word read while BIST runs sets
+``ERROR.BIST_ACCESS`` once it is taken (8). The word that the slave reads
+after the last word of a frame has no effect. In a burst that takes
+``TS_SEC`` and then ``TS_FRAC``, or ``BLOCK_TAG_SEC`` and then
+``BLOCK_TAG_FRAC``, the second word is the fraction of the first.
 
 The clock may be stopped at any point of a frame. The lowest SCLK rate is
 not limited, but the highest is 20 MHz, and ``spi_cs_n`` must be high for
@@ -251,7 +269,7 @@ leaves the bit set.
    Address   Name                Access  Reset           Content
    ========  ==================  ======  ==============  ===============================================
    0x0000    ``ID``              RO      0x564F4C41      Chip identifier
-   0x0001    ``CONFIG``          RO      0x00033008      [7:0] lanes, [15:8] channels, [23:16] revision
+   0x0001    ``CONFIG``          RO      0x00043008      [7:0] lanes, [15:8] channels, [23:16] revision
    0x0002    ``CTRL``            RW      0x00000003      Control (4.1)
    0x0003    ``STATUS``          RO      --              Live status (4.2)
    0x0004    ``ERROR``           W1C     0               Sticky errors (4.3)
@@ -261,7 +279,7 @@ leaves the bit set.
    0x0008    ``BLOCK_CYCLES``    RO      0               [15:0] core cycles of the last block's six passes
    0x0009    ``BLOCK_COUNT``     RO      0               [31:0] blocks processed since tracking reset
    0x000A    ``BLOCK_TAG_SEC``   RO      0               Newest start tag, seconds, zero from a sample-path reset
-                                                         until the next block starts; the read latches ``BLOCK_TAG_FRAC``
+                                                         until the next block starts; the read latches ``BLOCK_TAG_FRAC`` (3.1)
    0x000B    ``BLOCK_TAG_FRAC``  RO      0               Start-tag fraction latched by the last ``BLOCK_TAG_SEC`` read
    0x0010    ``DUMP_POP``        WO      --              Removes the given number of words from the ring (6.1)
    0x0011    ``DUMP_LEVEL``      RO      0               [9:0] words of complete records in the ring
@@ -273,7 +291,7 @@ leaves the bit set.
    0x001B    ``CH_RESTART1``     RW1S    0               Restart request, channels 32 to 63
    0x001C    ``STALE0``          RO      0               Stale channels 0 to 31 (2.2)
    0x001D    ``STALE1``          RO      0               Stale channels 32 to 63
-   0x0020    ``TS_SEC``          RO      0               Time scale, seconds; the read latches ``TS_FRAC``
+   0x0020    ``TS_SEC``          RO      0               Time scale, seconds; the read latches ``TS_FRAC`` (3.1)
    0x0021    ``TS_FRAC``         RO      0               Time-scale fraction latched by the last ``TS_SEC`` read
    0x0022    ``TS_INC_HI``       RW      0x00000024      Increment [63:32], units 2\ :sup:`-64` s per core cycle
    0x0023    ``TS_INC_LO``       RW      0x8D8BB779      Increment [31:0]
@@ -304,9 +322,11 @@ leaves the bit set.
 Bits of channels 48 to 63 read zero in ``CH_ENABLE1``, ``CH_RESTART1`` and
 ``STALE1``, and read back in ``FILT_SEL1``, where they select nothing.
 
-``CONFIG`` reads 0x00033008 for eight lanes, with 48 channels, at design
-revision 3 (release 1.4). The revision field reads 2 on release 1.3, 1 on
-release 1.2 and 0 on release 1.1. Revision 3 adds ``ERROR.SMP_LOSS`` (4.3).
+``CONFIG`` reads 0x00043008 for eight lanes, with 48 channels, at design
+revision 4 (release 1.5). The revision field reads 3 on release 1.4, 2 on
+release 1.3, 1 on release 1.2 and 0 on release 1.1. Revision 4 gives reads
+that the host does not take no effect (3.1) and marks every channel stale
+at a tracking reset (2.3). Revision 3 adds ``ERROR.SMP_LOSS`` (4.3).
 Revision 2 differs from revision 1 only in test mode, where every macro is
 held idle. Release 1.1 has no ``PPS_DELAY``: there 0x0029 is unlisted, so a
 write is ignored and a read returns zero, and host software must check the
@@ -768,7 +788,8 @@ read 0, with all-zero and all-one words. The start is accepted only while
 filter is idle. Otherwise it is refused, and ``ERROR.BIST_REFUSED`` is set.
 
 While BIST runs, a host access to any macro is ignored, a read returns zero,
-and ``ERROR.BIST_ACCESS`` is set. When it ends, ``BIST_STATUS`` shows done,
+and ``ERROR.BIST_ACCESS`` is set, for a read once the host takes the word
+(3.1). When it ends, ``BIST_STATUS`` shows done,
 and a fail bit for each macro that read a wrong value. Every macro then
 holds zeros. BIST takes about 5,200 core cycles.
 

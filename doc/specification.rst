@@ -105,7 +105,7 @@ faster clock.
    Sample FIFO pointers        Gray code, 2 stages  16 entries of 8 bits
    Sample FIFO words           Qualified            Read only behind the synchronized write pointer
    SPI write request           Toggle, 2 stages     Holding register (address, data) read behind it
-   SPI read request            Toggle, 2 stages     Address read behind it
+   SPI read request            Toggle, 2 stages     Address and taken flag read behind it
    SPI read acknowledge        Toggle, 2 stages     In the SCLK domain; read data loaded behind it
    ``spi_cs_n`` level          2 stages             Arms the SPI slave in the core
    Sample-path soft reset      Reset synchronizer   Asserted asynchronously in the sample domain
@@ -395,7 +395,8 @@ one another. Each lane has its own tag register in the measurement unit.
 Assertions in the lane and the measurement unit hold this latency.
 
 A record's tag-invalid flag is set when the channel is stale or the block
-is stepped.
+is stepped. A channel is made stale by a block with a sample gap and by a
+tracking reset, and it stays stale until its restart.
 
 7 Time scale and clock filter
 =============================
@@ -1151,3 +1152,52 @@ their group's scan clock. Their captured values are those of the RTL's
 registers: the flag captures the FIFO's write side, the stages capture the
 flag and each other, so capture masks nothing new. Chains 0 and 7 grow by
 one and two flops.
+
+16 Engineering change 4
+=======================
+
+Release 1.5 mends two faults of release 1.4. A word that the SPI slave
+reads ahead no longer acts as a host read, and a tracking reset marks
+every channel stale (Interface Specification, sections 3.1 and 2.3). It
+reads revision 4 in ``CONFIG[23:16]``. Its patch
+``eco/volans_eco4_rtl.patch`` is applied after the patches of releases 1.2
+to 1.4 to a copy of the sources under ``build/volans_eco4/src``.
+
+16.1 Change
+-----------
+
+The SPI slave requests the next word of a read burst at the first rising
+edge of the current word's data, one SCLK edge later than before, which is
+the edge at which the host takes the current word. Each request carries a
+taken flag (``hold_take``), which is 0 for the frame's first request, made
+at the end of the address, and 1 for every later one. Burst addresses
+increase by one, so a request with the flag tells the core that the host
+has taken the word at the address below it. The flag crosses with the
+address behind the request toggle, and the register file passes it to the
+units as ``unit_take``. The request of a burst's second and later words
+then has 31 SCLK periods before its word is loaded instead of 32, and the
+first word keeps its 16 dummy clocks, which still bound the wait.
+
+The time scale keeps the fraction of a ``TS_SEC`` read in ``frac_pending``
+and moves it into ``TS_FRAC``'s latch on a ``TS_FRAC`` request with the
+flag, which also reads it. A ``TS_FRAC`` request without the flag, a
+frame's first word, reads the latch. The sample buffer does the same for
+``BLOCK_TAG_SEC`` and ``BLOCK_TAG_FRAC``. A macro read that BIST refuses
+sets ``access_pending`` in the register file, and the frame's next request,
+whose flag is then 1, sets ``ERROR.BIST_ACCESS``. A refused write sets the
+bit at once. The side effects of a read are thus those of a word that the
+host took, and the slave's last read of a frame has none. Window reads of
+the dump ring had none before.
+
+The register file sets every channel's stale bit in each cycle in which
+``CTRL.TRK_RST`` is 1. A restart clears a channel's bit at its pass, and
+the lanes make no pass during the reset, so the bits stay set until the
+host restarts each channel after the release. This covers the blocks that
+the lanes skip and the passes and write-backs that the reset cuts
+alike, without a record of which channels missed samples.
+
+The change adds 68 registers: the two 32-bit pending fractions,
+``hold_take`` and ``hb_take`` in the SPI slave, and ``unit_take`` and
+``access_pending`` in the register file. Every other register, output and
+macro pin behaves as in release 1.4, except for the data inputs that these
+registers feed and the stale bits.
