@@ -370,3 +370,4 @@ include eco/eco3.mk
 include eco/eco3_bench.mk
 include eco/eco3_tests.mk
 include eco/eco4.mk
+include eco/eco4_bench.mk
