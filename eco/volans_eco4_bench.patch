@@ -53,7 +53,7 @@ diff -ru a/tb/volans_bench_pkg.sv b/tb/volans_bench_pkg.sv
 +      logic [31:0] value;
 +      read_clocks(address, clocks, words);
 +      reg_read(ADDR_ERROR, value);
-+      if (value & ERROR_BIST_ACCESS) begin
++      if ((value & ERROR_BIST_ACCESS) != 0) begin
 +        fail($sformatf("ERROR.BIST_ACCESS set by a frame from %04h of %0d clocks during BIST, %04h not taken",
 +                       address, clocks, ahead));
 +        reg_write(ADDR_ERROR, ERROR_BIST_ACCESS);
@@ -270,8 +270,8 @@ diff -ru a/tb/volans_bench_pkg.sv b/tb/volans_bench_pkg.sv
 +    // first of its five state writes, and from the start of a CTRL write
 +    // frame to the cycle in which TRK_RST is 1, both taken from release 1.4.
 +    // The write also sets TP_EN, so that tp_out shows where TRK_RST landed.
-+    localparam int WRITEBACK_LAG = 4068;
-+    localparam int CTRL_LAG      = 331;
++    localparam longint WRITEBACK_LAG = 4068;
++    localparam longint CTRL_LAG      = 331;
 +
 +    function logic [47:0] stale_mask();
 +      logic [47:0] mask;
@@ -353,7 +353,7 @@ diff -ru a/tb/volans_bench_pkg.sv b/tb/volans_bench_pkg.sv
 +      end
 +      quiet_block = block_number();
 +      reg_read(ADDR_STATUS, status);
-+      if (status & STATUS_LANES_BUSY)
++      if ((status & STATUS_LANES_BUSY) != 0)
 +        fail($sformatf("STATUS %08h shows the lanes busy %0d samples into block %0d", status, block_phase(),
 +                       quiet_block));
 +    endtask
@@ -436,7 +436,7 @@ diff -ru a/tb/volans_bench_pkg.sv b/tb/volans_bench_pkg.sv
 +      longint      at;
 +      int          g;
 +      int          b;
-+      int          landed;
++      int          set_at;
 +      int          from_after;
 +      int          from_before;
 +      string       text;
@@ -500,7 +500,7 @@ diff -ru a/tb/volans_bench_pkg.sv b/tb/volans_bench_pkg.sv
 +      ctrl = ctrl | CTRL_TRK_RST | CTRL_TP_EN;
 +      reg_write(ADDR_CTRL, ctrl);
 +      wait_cycles(20);
-+      landed = (tp_edge.size() > 0) ? int'(tp_edge[0] - 1 - rise - WRITEBACK_LAG) : -1000;
++      set_at = (tp_edge.size() > 0) ? int'(tp_edge[0] - 1 - rise - WRITEBACK_LAG) : -1000;
 +      reg_read(ADDR_STALE0, stale);
 +      read_state_words(CUT_CHANNEL, seen);
 +
@@ -513,11 +513,11 @@ diff -ru a/tb/volans_bench_pkg.sv b/tb/volans_bench_pkg.sv
 +        text = {text, $sformatf(" %0d %s", w + 5, (seen[w] == later[w]) ? "after" :
 +                                                  (seen[w] == prior[w]) ? "before" : "neither")};
 +      end
-+      $display("TRK_RST set %0d cycles into channel %0d's write-back: state words%s, STALE0 %08h", landed,
++      $display("TRK_RST set %0d cycles into channel %0d's write-back: state words%s, STALE0 %08h", set_at,
 +               CUT_CHANNEL, text, stale);
-+      if (landed < 0 || landed > 3)
++      if (set_at < 0 || set_at > 3)
 +        fail($sformatf("TRK_RST set %0d cycles from the first of channel %0d's state writes, not 0 to 3",
-+                       landed, CUT_CHANNEL));
++                       set_at, CUT_CHANNEL));
 +      if (!stale[CUT_CHANNEL])
 +        fail($sformatf("channel %0d not stale after TRK_RST cut its write-back", CUT_CHANNEL));
 +      if (!stale[CUT_CHANNEL] && from_after != 5 && from_before != 5)
