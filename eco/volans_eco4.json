@@ -107,8 +107,8 @@
       "+test=workload",
       "+test=chip_reset",
       "+test=sample_reset",
-      "+test=track_reset",
-      "+test=spi",
+      "+test=track_reset +then=track_stale",
+      "+test=spi +then=read_ahead",
       "+test=timescale",
       "+test=boundary",
       "+test=bist",

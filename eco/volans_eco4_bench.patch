@@ -1,4 +1,4 @@
-diff -ru a/tb/volans_bench_pkg.sv b/tb/volans_bench_pkg.sv
+diff -ruN a/tb/volans_bench_pkg.sv b/tb/volans_bench_pkg.sv
 --- a/tb/volans_bench_pkg.sv
 +++ b/tb/volans_bench_pkg.sv
 @@ -984,7 +984,9 @@
@@ -581,7 +581,7 @@ diff -ru a/tb/volans_bench_pkg.sv b/tb/volans_bench_pkg.sv
          default:        fail($sformatf("unknown test %s", test_name));
        endcase
        if (tag_records > 0) report_tag_capture();
-diff -ru a/tb/volans_check_pkg.sv b/tb/volans_check_pkg.sv
+diff -ruN a/tb/volans_check_pkg.sv b/tb/volans_check_pkg.sv
 --- a/tb/volans_check_pkg.sv
 +++ b/tb/volans_check_pkg.sv
 @@ -83,8 +83,10 @@
@@ -640,3 +640,28 @@ diff -ru a/tb/volans_check_pkg.sv b/tb/volans_check_pkg.sv
              continue;
            end
            if (r.word[0][26]) overrun_seen++;
+diff -ruN a/tb/volans_tb.sv b/tb/volans_tb.sv
+--- a/tb/volans_tb.sv
++++ b/tb/volans_tb.sv
+@@ -123,6 +123,7 @@
+ 
+   bench  host;
+   string test_name;
++  string then_name;
+ 
+   initial begin
+     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+@@ -136,6 +137,13 @@
+     #1;
+     host = new();
+     host.run(test_name);
++
++    // A second test in the same run, after its own chip reset, so that the
++    // bench keeps to twelve runs
++    if ($value$plusargs("then=%s", then_name)) begin
++      host.run(then_name);
++      test_name = {test_name, "+", then_name};
++    end
+     $display("run %s: %0d errors, %0d core cycles", test_name, errors, cycle);
+     if (errors == 0) $display("BENCH PASS");
+     else $display("BENCH FAIL");
