@@ -1201,3 +1201,47 @@ The change adds 68 registers: the two 32-bit pending fractions,
 ``access_pending`` in the register file. Every other register, output and
 macro pin behaves as in release 1.4, except for the data inputs that these
 registers feed and the stale bits.
+
+16.2 Stage
+----------
+
+The change needs 68 new registers, and release 1.4 holds 46 free spare
+flops, so it cannot be made in metal alone. It is made as change 1 was
+(section 13.2), by the same stage on release 1.4's final database, with
+these differences. The cone script reads release 1.4's final netlist with
+its free spare cells left out; the 14 spares that change 3 used stay, and
+its three spare flops are read as the registers that they hold, so their
+outputs are cone inputs and no register is added twice. The equivalence
+tool counts 194 changed endpoints and lists 164 of them. The other 30 read
+an added register (``hb_rdata`` and ``frac_latch`` bits of the register
+file and the sample buffer), and the script takes such registers as
+changed anyway, so the patch changes exactly the 194 that the tool counts.
+The sweep of dead gates keeps every spare cell. The new clock cells take
+the prefix ``eco4_``. ``hold_take``, the only new register on the SPI
+clock, joins chain 6 between two flops of the SPI branch. The other
+registers join the chains of their clock groups as in section 13.2: the
+sample buffer's in chains 0 and 1, the time scale's in chains 4 and 5, and
+``hb_take``, ``unit_take`` and ``access_pending`` in chains 6 and 7.
+
+16.3 Frozen items and goals
+---------------------------
+
+The sign-off configuration ``volans_eco4`` includes the locked limits,
+times all three modes, and compares the final layout with release 1.4's
+final DEF in its ``[frozen]`` table: outline, pins, pin order, ports,
+placement and clock tree. Cells that the change removes, the new registers
+and the new clock cells are listed under ``except``. The base layers change,
+since cells are added. Its goals were set from the patch:
+
+.. table:: Goals of change 4
+
+   ==================  =======  ===============================================
+   Figure              Goal     Derivation
+   ==================  =======  ===============================================
+   ``cells_moved``     0        Every cell of release 1.4 is locked
+   ``cells_added``     2,500    1,521 cone gates, 68 registers and about a
+                                dozen clock buffers, with room for repair
+                                buffers
+   ``nets_rerouted``   5,000    1,587 touched nets, with the neighbours that
+                                the router moves
+   ==================  =======  ===============================================

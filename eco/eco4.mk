@@ -99,7 +99,7 @@ $(ECO4_STAMPS)/stage.sha: $(ECO3_RESULTS)/6_final.odb $(ECO3_RESULTS)/6_final.sd
         $(ECO_SCRIPTS) FORCE
 	$(call write_stamp,$(ECO4_ORFS_CMD) run $(ECO_REPAIR_ARGS) keep $(ECO4_KEEP) clock eco4_)
 
-$(ECO4_RESULTS)/6_1_fill.odb $(ECO4)/chain_map.txt &: $(ECO4_STAMPS)/stage.sha
+$(ECO4_RESULTS)/eco4_stage.odb $(ECO4)/chain_map.txt &: $(ECO4_STAMPS)/stage.sha
 	rm -rf $(ECO4_WORK) && mkdir -p $(ECO4_RESULTS) $(ECO4_REPORTS)
 	cp $(ECO3_RESULTS)/6_final.odb $(ECO4_RESULTS)/eco_start.odb
 	cp $(ECO3_RESULTS)/6_final.sdc $(ECO4_RESULTS)/eco_start.sdc
@@ -109,6 +109,20 @@ $(ECO4_RESULTS)/6_1_fill.odb $(ECO4)/chain_map.txt &: $(ECO4_STAMPS)/stage.sha
 	    $(ECO4_ORFS_CMD) run RUN_SCRIPT=$(abspath eco/eco_stage.tcl) RUN_LOG_NAME_STEM=6_0_eco > $(ECO4)/stage.log 2>&1 \
 	    || { grep -E "ERROR|Error" $(ECO4)/stage.log | head; tail -20 $(ECO4)/stage.log; exit 1; }
 	grep -E "^ECO:|^cells_|^nets_" $(ECO4)/stage.log
+	mv $(ECO4_RESULTS)/6_1_fill.odb $(ECO4_RESULTS)/eco4_stage.odb
+	mv $(ECO4_RESULTS)/6_1_fill.sdc $(ECO4_RESULTS)/eco4_stage.sdc
+
+# The last slew violations, mended by buffers on the routed database
+$(ECO4_STAMPS)/repair.sha: $(ECO4_RESULTS)/eco4_stage.odb eco/eco4_repair.tcl eco/eco_edit.tcl eco/eco_place.tcl \
+        flow/extraction.tcl flow/config.mk flow/route.mk FORCE
+	$(call write_stamp,$(ECO4_ORFS_CMD) run eco4_repair)
+
+$(ECO4_RESULTS)/6_1_fill.odb: $(ECO4_STAMPS)/repair.sha
+	cp $(ECO4_RESULTS)/eco4_stage.odb $(ECO4_RESULTS)/6_1_fill.odb
+	cp $(ECO4_RESULTS)/eco4_stage.sdc $(ECO4_RESULTS)/6_1_fill.sdc
+	$(ECO4_ORFS_CMD) run RUN_SCRIPT=$(abspath eco/eco4_repair.tcl) RUN_LOG_NAME_STEM=6_0_eco_repair > $(ECO4)/repair.log 2>&1 \
+	    || { grep -E "ERROR|Error" $(ECO4)/repair.log | head; tail -20 $(ECO4)/repair.log; exit 1; }
+	grep -E "^ECO:|VIOLATED|violations" $(ECO4)/repair.log | head -40
 
 $(ECO4_RESULTS)/6_final.odb: $(ECO4_RESULTS)/6_1_fill.odb
 	cp $(ECO4_RESULTS)/6_1_fill.sdc $(ECO4_RESULTS)/6_final.sdc
@@ -186,7 +200,7 @@ eco4-shift-crossings:
 
 # The frozen table names every cell that the stage removed; the committed
 # copy is compared with one written from the build
-eco4-frozen: $(ECO4_RESULTS)/6_1_fill.odb eco/frozen_table.py
+eco4-frozen: $(ECO4_RESULTS)/eco4_stage.odb eco/frozen_table.py
 	python3 eco/frozen_table.py --change 4 $(ECO4_REPORTS)/eco_figures.txt $(ECO4)/volans_eco4_frozen.toml
 	cmp $(ECO4)/volans_eco4_frozen.toml signoff/volans_eco4_frozen.toml \
 	    || { echo "signoff/volans_eco4_frozen.toml differs from the build: copy $(ECO4)/volans_eco4_frozen.toml"; exit 1; }

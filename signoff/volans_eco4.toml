@@ -22,28 +22,21 @@ gds   = "build/volans_eco4/final.gds"
 # Goals of the change
 # ------------------------------------------------------------------------------
 
-# Set from the mapped patch before the first run of the stage (Design
-# Specification, section 15.5): spares are rewired in metal, so no cell is
-# added, removed, moved or resized
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
+# Set from the patch (1,521 cone gates, 68 registers and about a dozen clock
+# buffers, 1,587 touched nets) with room for repair buffers and for the
+# neighbours that the router moves (Design Specification, section 16.3);
+# every cell of release 1.4 is locked
 [[goal]]
 figure = "cells_moved"
 max    = 0
 
 [[goal]]
-figure = "cells_resized"
-max    = 0
+figure = "cells_added"
+max    = 2500
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 200
+max    = 5000
 
 # ------------------------------------------------------------------------------
 # Modes
