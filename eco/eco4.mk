@@ -113,7 +113,7 @@ $(ECO4_RESULTS)/eco4_stage.odb $(ECO4)/chain_map.txt &: $(ECO4_STAMPS)/stage.sha
 	mv $(ECO4_RESULTS)/6_1_fill.sdc $(ECO4_RESULTS)/eco4_stage.sdc
 
 # The last slew violations, mended by buffers on the routed database
-$(ECO4_STAMPS)/repair.sha: $(ECO4_RESULTS)/eco4_stage.odb eco/eco4_repair.tcl eco/eco_edit.tcl eco/eco_place.tcl \
+$(ECO4_STAMPS)/repair.sha: $(ECO4_RESULTS)/eco4_stage.odb eco/eco4_repair.tcl eco/spare_reclaim.tcl eco/eco_edit.tcl eco/eco_place.tcl \
         flow/extraction.tcl flow/config.mk flow/route.mk FORCE
 	$(call write_stamp,$(ECO4_ORFS_CMD) run eco4_repair)
 

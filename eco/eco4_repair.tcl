@@ -1,18 +1,21 @@
 # =============================================================================
 # eco4_repair.tcl
-# Slew repair of change 4's routed database on extracted wires
+# Spares and slew repair on change 4's routed database
 # =============================================================================
 # Runs in the flow's environment with the routing settings, on the stage's
-# 6_1_fill.odb, which it writes back.  The router of the stage moves some
-# long nets of release 1.4 off TopMetal2, and a few of their pins then
-# exceed the slew limit at the slow corner.  Buffers on those nets mend
-# them, and no other cell changes.
+# 6_1_fill.odb, which it writes back.  The change's new cones leave some of
+# the spares that change 3 used driving nothing; they go back to their
+# clusters as free spares.  The router of the stage moves some long nets of
+# release 1.4 off TopMetal2, and a few of their pins then exceed the slew
+# limit at the slow corner.  Buffers on those nets mend them, and no other
+# cell changes.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set eco_dir [file dirname [info script]]
 source [file join $eco_dir eco_edit.tcl]
 source [file join $eco_dir eco_place.tcl]
+source [file join $eco_dir spare_reclaim.tcl]
 source [file join $eco_dir .. flow extraction.tcl]
 
 set block [ord::get_db_block]
@@ -46,6 +49,8 @@ report_worst_slack -min
 # the gap between this extraction and the sign-off's.
 remove_fillers
 global_route -start_incremental {*}$route_weights
+set reclaimed [spare_reclaim]
+puts "ECO: [llength $reclaimed] spares returned to their clusters: $reclaimed"
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
 }
