@@ -5,9 +5,18 @@
 
 # A used spare whose outputs no longer drive a load goes back to the state
 # of a free one: every input on a tie net of its own cluster, the one with
-# the fewest loads under the limit of 8, and every output open.  Returns the
-# names of the spares so returned.
+# the fewest loads under the limit of 8, and every output open.  A spare
+# that fed only returned ones is dead in turn, so the search repeats until
+# it finds none.  Returns the names of the spares so returned.
 proc spare_reclaim {} {
+    set reclaimed {}
+    while {[llength [set round [spare_reclaim_round]]]} {
+        lappend reclaimed {*}$round
+    }
+    return $reclaimed
+}
+
+proc spare_reclaim_round {} {
     set block [ord::get_db_block]
     set reclaimed {}
     foreach inst [$block getInsts] {
