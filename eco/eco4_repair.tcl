@@ -112,8 +112,24 @@ report_worst_slack -min
 # Fill cells and the database
 # -----------------------------------------------------------------------------
 
+# Release 1.4's database was read from a DEF, which keeps no global
+# connection rules, so the stage's new cells were left with their supply
+# pins open; the floorplan's rules for the standard cells are given again
 filler_placement $::env(FILL_CELLS)
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+set open_supply 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open_supply
+        }
+    }
+}
+if {$open_supply} {
+    utl::error ECO 42 "$open_supply supply pins on no net"
+}
 check_placement
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
