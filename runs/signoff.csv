@@ -59,3 +59,18 @@ volans_eco3,setup_slack_ns,0.157041
 volans_eco3,synth_cells,62085
 volans_eco3,timed_endpoints,84926
 volans_eco3,wire_length_um,5.81775e+06
+volans_eco4,bench_block_cycles,24778
+volans_eco4,bench_channels,48
+volans_eco4,cell_area_um2,1.31187e+06
+volans_eco4,core_area_um2,3.78302e+06
+volans_eco4,die_area_um2,7.22406e+06
+volans_eco4,excepted_endpoints,3296
+volans_eco4,exceptions,30
+volans_eco4,hold_slack_ns,0.096201
+volans_eco4,max_delays_ns,47.02
+volans_eco4,period_ns,8.51
+volans_eco4,power_mw,49.1707
+volans_eco4,setup_slack_ns,0.063076
+volans_eco4,synth_cells,62263
+volans_eco4,timed_endpoints,85470
+volans_eco4,wire_length_um,5.88476e+06
