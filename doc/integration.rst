@@ -30,7 +30,9 @@ These notes are release 1.1 and, in section 9, release 1.2, which adds
 ``PPS_DELAY`` as a functional change on release 1.1's routed database with
 the same outline, pads and ports, and in section 10 release 1.3, which
 holds the macros idle in test mode and adds spare cells on release 1.2's
-database, again with the same outline, pads and ports. Release 1.1's layout differs from
+database, again with the same outline, pads and ports. Section 11 covers
+release 1.4, a metal-only change on release 1.3, and section 12 release
+1.5, a functional change on release 1.4. Release 1.1's layout differs from
 release 1.0: the
 sample buffers stand turned at the west of the central band and the lane
 macros in new slots (Design Specification, section 9, run R013), and the
@@ -366,8 +368,8 @@ engine are held in their soft resets, the outputs and the filter are off,
 and the time scale runs from zero. The host then starts the chip as follows.
 
 1. Read ``ID`` (0x564F4C41) and ``CONFIG`` (0x00003008 in release 1.1,
-   0x00013008 in 1.2, 0x00023008 in 1.3, 0x00033008 in 1.4) to check the
-   link.
+   0x00013008 in 1.2, 0x00023008 in 1.3, 0x00033008 in 1.4, 0x00043008
+   in 1.5) to check the link.
    The first frame after the reset is served.
 2. Run memory BIST here if it is wanted (section 7.5). It needs both soft
    resets held and leaves every macro holding zeros, so it must come before
@@ -806,3 +808,42 @@ Chains 0 and 7 are one and two flops longer than in release 1.3 (1,330 and
 1,425 bits), the chains stay 1,329 to 1,425 bits long, a load takes 1,426
 shift cycles, and the chain map of the views gives the new order. Test mode is entered and left
 as for release 1.3 (section 7.1).
+
+12 Release 1.5
+==============
+
+Release 1.5 is release 1.4 with functional change 4 (Design
+Specification, section 16) and reads ``CONFIG`` 0x00043008 (revision 4). A
+data word that the SPI slave reads ahead has no effect until the host takes
+it, and a tracking reset marks every channel stale (Interface
+Specification, sections 3.1 and 2.3). The change adds cells on release
+1.4's routed database, so it changes the base layers and needs a full mask
+set. The outline, pads, pin shapes and ports are release 1.4's, and every
+cell of release 1.4 that it keeps stands in its place.
+
+12.1 Host software
+------------------
+
+A read of ``TS_SEC`` or ``BLOCK_TAG_SEC`` latches its fraction once the
+host clocks the first bit of that word's data, so a frame that ends in the
+dummy clocks or before the word leaves ``TS_FRAC`` and ``BLOCK_TAG_FRAC``
+unchanged, and a burst that ends on the word before them does too. A macro
+read during BIST sets ``ERROR.BIST_ACCESS`` on the same rule. After a
+tracking reset, host software restarts each channel it tracks
+(``CH_RESTART``); until then ``STALE0`` and ``STALE1`` show it, and its
+records carry tag-invalid and are kept from the clock filter.
+
+12.2 Spares and test mode
+-------------------------
+
+The change's new read-data cones replace seven of the 14 spares that
+change 3 used (``spare_14_aoi0``, ``spare_14_nor0``, ``spare_14_inv1``,
+``spare_21_nor0``, ``spare_21_nor1``, ``spare_21_inv1`` and
+``spare_21_nand0``), which are free again, with their inputs tied in their
+clusters. Seven spares stay used, the three flops of the sample-loss flag
+among them, and 630 are free. The 68 new registers are scan flops in the
+chains of their clock groups: the sample buffer's in chains 0 and 1, the
+time scale's in chains 4 and 5, and the SPI slave's and register file's in
+chains 6 and 7. The chains are 1,345 to 1,426 bits long, a load takes
+1,427 shift cycles, and the chain map of the views gives the new order.
+Test mode is entered and left as for release 1.3 (section 7.1).

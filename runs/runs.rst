@@ -368,6 +368,46 @@ of all modes and corners.
      - not run
      - 1.020
      - `020-release-1.4 <020-release-1.4.rst>`_
+   * - R035
+     - change 4, commits 9b4de6d to 6e7a8dc
+     - change stage and repair stage on release 1.4's database (runs a to f)
+     - +0.014 (flow, func, slow)
+     - 0.000
+     - +0.103 (flow, fast)
+     - 0 (after 3 route updates; the first left 11)
+     - 0 (router)
+     - 1.023
+     - `021-release-1.5 <021-release-1.5.rst>`_
+   * - R036
+     - change 4, commit 6e7a8dc
+     - whole sign-off of ``volans_eco4`` with ``--record``, SIGNOFF FAIL on goals alone (5,657 rerouted nets, goal 5,000)
+     - +0.063 (func, slow)
+     - 0.000
+     - +0.096
+     - 0
+     - 0 (router); 0 (decks, extra rules too)
+     - 1.023
+     - `021-release-1.5 <021-release-1.5.rst>`_
+   * - R037
+     - change 4, commit 6e7a8dc
+     - own, scan and change 4's checks (``make eco4-checks``)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - 1.023
+     - `021-release-1.5 <021-release-1.5.rst>`_
+   * - R038
+     - change 4, commit c4e41cd (build of 6e7a8dc)
+     - whole sign-off of ``volans_eco4`` with ``--release``, SIGNOFF PASS, release 1.5
+     - +0.063 (func, slow)
+     - 0.000
+     - +0.096
+     - 0
+     - 0 (router); 0 (decks, extra rules too)
+     - 1.023
+     - `021-release-1.5 <021-release-1.5.rst>`_
 
 Cell area is the synthesized standard-cell area, without macros (0.833 mm2)
 and pads (1.037 mm2), and before the scan swap, which adds 0.156 mm2.
