@@ -185,7 +185,7 @@ reset that cuts a pass or a write-back of state words leaves channels whose
 words no longer match the signal. The bits of all 48 channels in
 ``STALE0`` and ``STALE1`` are set within two core cycles of the write of
 ``TRK_RST`` = 1, and each stays set until the host restarts its channel
-(``CH_RESTART``).
+(``CH_RESTART``). A chip reset, which sets ``TRK_RST``, sets them too.
 
 3 SPI
 =====
@@ -289,8 +289,8 @@ leaves the bit set.
    0x0019    ``CH_ENABLE1``      RW      0               Channel enable, channels 32 to 63
    0x001A    ``CH_RESTART0``     RW1S    0               Restart request, channels 0 to 31 (4.5)
    0x001B    ``CH_RESTART1``     RW1S    0               Restart request, channels 32 to 63
-   0x001C    ``STALE0``          RO      0               Stale channels 0 to 31 (2.2)
-   0x001D    ``STALE1``          RO      0               Stale channels 32 to 63
+   0x001C    ``STALE0``          RO      0xFFFFFFFF      Stale channels 0 to 31 (2.2)
+   0x001D    ``STALE1``          RO      0x0000FFFF      Stale channels 32 to 63
    0x0020    ``TS_SEC``          RO      0               Time scale, seconds; the read latches ``TS_FRAC`` (3.1)
    0x0021    ``TS_FRAC``         RO      0               Time-scale fraction latched by the last ``TS_SEC`` read
    0x0022    ``TS_INC_HI``       RW      0x00000024      Increment [63:32], units 2\ :sup:`-64` s per core cycle
