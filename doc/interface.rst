@@ -30,26 +30,26 @@ the specification, section 4.
 
 .. table:: Signal ports
 
-   ====================  =====  ===========  ==========================================================
-   Port                  Dir    Clock        Function
-   ====================  =====  ===========  ==========================================================
-   ``clk_core``          in     --           Core clock, 117.5 MHz
-   ``rst_n``             in     async        Chip reset, active low, asserted asynchronously
-   ``smp_clk``           in     --           Sample clock, 16.368 MHz, forwarded with the data
-   ``smp_data[7:0]``     in     ``smp_clk``  One complex sample of each band per rising edge
-   ``spi_sclk``          in     --           SPI clock, up to 20 MHz, mode 0
-   ``spi_cs_n``          in     ``spi_sclk`` SPI chip select, active low
-   ``spi_mosi``          in     ``spi_sclk`` SPI data in, sampled on the rising edge
-   ``spi_miso``          out    ``spi_sclk`` SPI data out, launched on the falling edge, low when idle
-   ``host_irq``          out    ``clk_core`` Interrupt request, active high, registered
-   ``pps_out``           out    ``clk_core`` 1PPS, registered
-   ``tp_out``            out    ``clk_core`` Time pulse, registered
-   ``test_mode``         in     static       Scan test mode, 0 in normal operation
-   ``scan_en``           in     scan clocks  Scan shift enable, 0 in normal operation
-   ``scan_clk0`` .. 3    in     --           Test clock of shift group 0 to 3, 50 MHz
-   ``scan_in[7:0]``      in     scan clocks  Scan chain inputs, two for each group
-   ``scan_out[7:0]``     out    scan clocks  Scan chain outputs, low while ``test_mode`` is 0
-   ====================  =====  ===========  ==========================================================
+   ====================  =====  ============  ==========================================================
+   Port                  Dir    Clock         Function
+   ====================  =====  ============  ==========================================================
+   ``clk_core``          in     --            Core clock, 117.5 MHz
+   ``rst_n``             in     async         Chip reset, active low, asserted asynchronously
+   ``smp_clk``           in     --            Sample clock, 16.368 MHz, forwarded with the data
+   ``smp_data[7:0]``     in     ``smp_clk``   One complex sample of each band per rising edge
+   ``spi_sclk``          in     --            SPI clock, up to 20 MHz, mode 0
+   ``spi_cs_n``          in     ``spi_sclk``  SPI chip select, active low
+   ``spi_mosi``          in     ``spi_sclk``  SPI data in, sampled on the rising edge
+   ``spi_miso``          out    ``spi_sclk``  SPI data out, launched on the falling edge, low when idle
+   ``host_irq``          out    ``clk_core``  Interrupt request, active high, registered
+   ``pps_out``           out    ``clk_core``  1PPS, registered
+   ``tp_out``            out    ``clk_core``  Time pulse, registered
+   ``test_mode``         in     static        Scan test mode, 0 in normal operation
+   ``scan_en``           in     scan clocks   Scan shift enable, 0 in normal operation
+   ``scan_clk0`` .. 3    in     --            Test clock of shift group 0 to 3, 50 MHz
+   ``scan_in[7:0]``      in     scan clocks   Scan chain inputs, two for each group
+   ``scan_out[7:0]``     out    scan clocks   Scan chain outputs, low while ``test_mode`` is 0
+   ====================  =====  ============  ==========================================================
 
 In normal operation ``test_mode``, ``scan_en``, ``scan_clk0`` to ``scan_clk3``
 and ``scan_in`` must be held low.
@@ -65,18 +65,18 @@ after the edge must still meet hold at the registers behind the tree.
 
 .. table:: Port budgets
 
-   =====================  ============================  ==============================================
-   Port                   Reference                     Budget
-   =====================  ============================  ==============================================
-   ``smp_data``           rising ``smp_clk``            Input valid 0 to 27 ns after the edge
-   ``spi_mosi``           falling ``spi_sclk``          Input changes 0 to 10 ns after the falling edge
-   ``spi_cs_n``           falling ``spi_sclk``          As ``spi_mosi``
-   ``spi_miso``           falling ``spi_sclk``          Output valid within 15 ns (10 ns left to the host)
-   ``pps_out``, ``tp_out`` rising ``clk_core`` pad       Output valid within 12 ns into 10 pF
-   ``scan_in``            own scan clock                Input valid 0 to 6 ns after the edge
-   ``scan_out``           own scan clock                Output valid 14 ns after the edge
-   ``scan_en``            aligned scan clocks (capture) Input valid 0 to 6 ns after the edge
-   =====================  ============================  ==============================================
+   =======================  =============================  ==================================================
+   Port                     Reference                      Budget
+   =======================  =============================  ==================================================
+   ``smp_data``             rising ``smp_clk``             Input valid 0 to 27 ns after the edge
+   ``spi_mosi``             falling ``spi_sclk``           Input changes 0 to 10 ns after the falling edge
+   ``spi_cs_n``             falling ``spi_sclk``           As ``spi_mosi``
+   ``spi_miso``             falling ``spi_sclk``           Output valid within 15 ns (10 ns left to the host)
+   ``pps_out``, ``tp_out``  rising ``clk_core`` pad        Output valid within 12 ns into 10 pF
+   ``scan_in``              own scan clock                 Input valid 0 to 6 ns after the edge
+   ``scan_out``             own scan clock                 Output valid 14 ns after the edge
+   ``scan_en``              aligned scan clocks (capture)  Input valid 0 to 6 ns after the edge
+   =======================  =============================  ==================================================
 
 1.3 Sample port
 ---------------
@@ -200,15 +200,15 @@ it rises.
 
 .. table:: Frame fields
 
-   =========================  ======  ============================================================
-   Field                      Bits    Content
-   =========================  ======  ============================================================
-   Command                    8       ``0x02`` write, ``0x03`` read; any other value ends the frame's
-                                      meaning, and the rest of it is ignored
-   Address                    16      Word address of the first data word
-   Dummy (read only)          16      ``spi_miso`` is low
-   Data                       32 each Data words, the address incremented after each
-   =========================  ======  ============================================================
+   =========================  =======  ===============================================================
+   Field                      Bits     Content
+   =========================  =======  ===============================================================
+   Command                    8        ``0x02`` write, ``0x03`` read; any other value ends the frame's
+                                       meaning, and the rest of it is ignored
+   Address                    16       Word address of the first data word
+   Dummy (read only)          16       ``spi_miso`` is low
+   Data                       32 each  Data words, the address incremented after each
+   =========================  =======  ===============================================================
 
 A write takes effect for each data word once its 32nd bit has been
 sampled. It is performed within 8 core cycles of that ``spi_sclk`` edge, or,

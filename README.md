@@ -118,7 +118,6 @@ runs before), where `make signoff` ran them.
 - The shift IR check takes the timer's activity at the macros unless given the simulated accesses; the flops' clock pins were not examined the same way.
 - The sign-off's `clock_skew_ns` spans every clock and mode; the specification's skew is the own check's, over the core sinks.
 - The stamps hold the thread count, so a call with another `THREADS` rebuilds from synthesis.
-- Three tables of the Interface Specification (signal ports 1.1, port budgets 1.2, frame fields 3.1) have text wider than a column, so docutils drops them when it renders the document.
 
 ## Build and test
 
