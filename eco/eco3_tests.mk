@@ -108,7 +108,10 @@ eco3-mutant-tests: $(foreach mutant,$(ECO3_MUTANTS),$(ECO3_TESTS)/$(mutant)/verd
 # assumptions of each proof are listed in its .sv file.
 ECO3_FORMAL := $(ECO3)/formal
 
-# Unit and further sources of each proof
+# Unit and further sources of each proof, the proof's files from
+# tests/formal/ shared with other proofs, and the module that instantiates
+# the unit where the miter compares that module (its copy, WRAP_mutant,
+# instantiates UNIT_mutant)
 ECO3_PROOF_UNIT_timescale_pending  := volans_timescale
 ECO3_PROOF_FILES_timescale_pending := volans_pkg.sv volans_multiplier.sv
 ECO3_PROOF_UNIT_regfile_request    := volans_regfile
@@ -116,13 +119,25 @@ ECO3_PROOF_FILES_regfile_request   := volans_pkg.sv volans_sync.sv
 ECO3_PROOF_UNIT_lane_early         := volans_lane
 ECO3_PROOF_FILES_lane_early        := volans_pkg.sv volans_code_generator.sv volans_lane_accumulators.sv \
                                       volans_lane_record.sv volans_lane_swap.sv
+ECO3_PROOF_SHARED_lane_early       := lane_macro.v
+ECO3_PROOF_UNIT_lane_pass          := volans_lane_swap
+ECO3_PROOF_FILES_lane_pass         := volans_pkg.sv volans_code_generator.sv volans_lane_accumulators.sv \
+                                      volans_lane_record.sv volans_lane.sv
+ECO3_PROOF_SHARED_lane_pass        := lane_macro.v
+ECO3_PROOF_WRAP_lane_pass          := volans_lane
 
 # Mutants that must be proved equivalent, and non-equivalent ones whose
 # proofs must fail
-ECO3_PROOFS      ?= timescale_pending_set regfile_wdata_request regfile_addr_request lane2_early_load_valid
-ECO3_PROOF_CASES ?= timescale_pending_inverted regfile_wdata_unloaded lane2_chctrl_load_valid
+ECO3_PROOFS      ?= timescale_pending_set regfile_wdata_request regfile_addr_request lane2_early_load_valid \
+                    lane2_swap_pass_unreset
+ECO3_PROOF_CASES ?= timescale_pending_inverted regfile_wdata_unloaded lane2_chctrl_load_valid \
+                    lane2_swap_slot_swapped
 
 eco3_proof_name = $(shell sed -n '1s/^Proof: \([a-z_]*\).*$$/\1/p' $(ECO3_MUTANT_DIR)/$(1).patch)
+
+# usage: $(call eco3_proof_sources,PROOF,UNIT), the RTL files of a proof
+eco3_proof_sources = $(ECO3_PROOF_FILES_$(1)) $(2).sv $(2)_mutant.sv \
+                     $(if $(ECO3_PROOF_WRAP_$(1)),$(ECO3_PROOF_WRAP_$(1))_mutant.sv)
 
 # usage: $(call eco3_proof,MUTANT,PROOF,UNIT), leaves the status in
 # $(ECO3_FORMAL)/MUTANT/PROOF/status
@@ -134,11 +149,15 @@ patch -p1 -s -d $(ECO3_FORMAL)/$(1)/copy < $(ECO3_MUTANT_DIR)/$(1).patch
 ! diff -q $(ECO3_SRC)/rtl/$(3).sv $(ECO3_FORMAL)/$(1)/copy/rtl/$(3).sv > /dev/null
 sed 's/^module $(3)\([ (]\|$$\)/module $(3)_mutant\1/' $(ECO3_FORMAL)/$(1)/copy/rtl/$(3).sv \
     > $(ECO3_FORMAL)/$(1)/$(3)_mutant.sv
-cp $(addprefix $(ECO3_SRC)/rtl/,$(ECO3_PROOF_FILES_$(2)) $(3).sv) tests/formal/$(2)[._]* $(ECO3_FORMAL)/$(1)/
+test -z "$(ECO3_PROOF_WRAP_$(2))" || sed 's/^module $(ECO3_PROOF_WRAP_$(2))\([ (]\|$$\)/module $(ECO3_PROOF_WRAP_$(2))_mutant\1/; s/^\(  *\)$(3)\([ #(]\|$$\)/\1$(3)_mutant\2/' \
+    $(ECO3_SRC)/rtl/$(ECO3_PROOF_WRAP_$(2)).sv > $(ECO3_FORMAL)/$(1)/$(ECO3_PROOF_WRAP_$(2))_mutant.sv
+test -z "$(ECO3_PROOF_WRAP_$(2))" || grep -c "^ *$(3)_mutant\b" $(ECO3_FORMAL)/$(1)/$(ECO3_PROOF_WRAP_$(2))_mutant.sv
+cp $(addprefix $(ECO3_SRC)/rtl/,$(ECO3_PROOF_FILES_$(2)) $(3).sv) tests/formal/$(2)[._]* \
+    $(addprefix tests/formal/,$(ECO3_PROOF_SHARED_$(2))) $(ECO3_FORMAL)/$(1)/
 cd $(ECO3_FORMAL)/$(1) && sed -i '/^  property /,/^  endproperty/d; /assert property/{:join; /;$$/!{N; b join}; d}' \
-    $(ECO3_PROOF_FILES_$(2)) $(3).sv $(3)_mutant.sv
-cd $(ECO3_FORMAL)/$(1) && python3 $(CURDIR)/tests/formal/ungate_clocks.py $(ECO3_PROOF_FILES_$(2)) $(3).sv $(3)_mutant.sv
-cd $(ECO3_FORMAL)/$(1) && ! grep -l "volans_clock_gate\|assert property" $(ECO3_PROOF_FILES_$(2)) $(3).sv $(3)_mutant.sv
+    $(call eco3_proof_sources,$(2),$(3))
+cd $(ECO3_FORMAL)/$(1) && python3 $(CURDIR)/tests/formal/ungate_clocks.py $(call eco3_proof_sources,$(2),$(3))
+cd $(ECO3_FORMAL)/$(1) && ! grep -l "volans_clock_gate\|assert property" $(call eco3_proof_sources,$(2),$(3))
 grep -c "^module $(3)_mutant\b" $(ECO3_FORMAL)/$(1)/$(3)_mutant.sv
 cd $(ECO3_FORMAL)/$(1) && timeout 1800 sby -f $(2).sby > sby.log 2>&1 || true
 grep "summary:" $(ECO3_FORMAL)/$(1)/sby.log | cut -c1-160 || tail -5 $(ECO3_FORMAL)/$(1)/sby.log

@@ -1,6 +1,6 @@
 // =============================================================================
-// lane_early_macro.v
-// Free state macro for the lane 2 proof
+// lane_macro.v
+// Free state macro for the lane 2 proofs
 // =============================================================================
 
 // State macro with its wrapper and check, outputs left free. The miter
