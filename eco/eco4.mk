@@ -169,12 +169,15 @@ ECO4_SCAN_VARS := SCAN_MAP=$(ECO4)/chain_map.txt SCAN_NETLIST=$(ECO4)/final.v SC
 $(ECO4)/scan_reference.v: $(ECO4)/final.v eco/scan_reference.py
 	python3 eco/scan_reference.py $< $@
 
-# The layout checks read the final DEF, the reset check the synthesized
-# netlist, and the BIST check and the change's tests the final netlist
+# The layout checks read the final DEF, the synchronizer check with change
+# 3's spare map, the reset check the synthesized netlist, and the BIST check
+# and the change's tests the final netlist
 eco4-checks: eco4-final $(ECO4)/scan_reference.v
 	status=0; \
 	for check in $(ECO_DEF_CHECKS); do \
 	    $(MAKE) --no-print-directory check-$$check CHECK_INPUT=$(ECO4)/final.def CHECKS_BUILD=$(ECO4)/checks || status=1; done; \
+	$(MAKE) --no-print-directory check-sync-mtbf CHECK_INPUT="$(ECO4)/final.def $(ECO3)/spares.txt" \
+	    CHECKS_BUILD=$(ECO4)/checks || status=1; \
 	$(MAKE) --no-print-directory check-xprop-reset CHECK_INPUT=$(ECO4)/synth.v CHECKS_BUILD=$(ECO4)/checks || status=1; \
 	$(MAKE) --no-print-directory check-global-route CHECK_INPUT=$(ECO4)/stage.log CHECKS_BUILD=$(ECO4)/checks || status=1; \
 	$(MAKE) --no-print-directory check-mbist-sim CHECK_INPUT=$(ECO4)/final.v CHECKS_BUILD=$(ECO4)/checks || status=1; \

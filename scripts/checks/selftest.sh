@@ -24,6 +24,7 @@ table=(
     "global_route|$cases/grt_eco_overflow_left.log|FAIL global_route: 1 tracks over after the last of 3 route updates of the change"
     "clock_skew|$cases/clock_stray_gate.def|FAIL clock_skew: skew 0.199 ns"
     "insertion_delay|$cases/clock_stray_gate.def|FAIL insertion_delay: insertion delay 1.191 ns"
+    "sync_mtbf|$cases/sync_long_route.def|FAIL sync_mtbf: synchronizers 1, least MTBF 10^-9.1 years"
 )
 
 # Inputs that must pass: the same small clock tree with an antenna diode

@@ -109,6 +109,27 @@ set ::checks(bist_limit_cycles) 20000
 set ::checks(spi_period_ns)     100.0
 
 # -----------------------------------------------------------------------------
+# Synchronizers
+# -----------------------------------------------------------------------------
+
+# First stages by register name, and the substitution that names the second
+# stage: the data synchronizers (volans_sync) and the reset synchronizers
+# (volans_reset_sync)
+set ::checks(sync_stages) {
+    *_sync.stage  {\.stage$}  .q
+    *_rst.stage   {\.stage$}  .stage_q
+}
+set ::checks(sync_corner) slow
+# Spare flops, which a change may use for a synchronizer's stages
+set ::checks(spare_flops) spare_*_flop*
+# The kit gives no metastability data: the time constant and window of the
+# Design Specification, section 15.2, both larger than is usual at 130 nm
+set ::checks(sync_tau_ns) 0.05
+set ::checks(sync_t0_ns)  0.1
+# A billion years for each synchronizer, far beyond any product's life
+set ::checks(sync_mtbf_log10_years) 9
+
+# -----------------------------------------------------------------------------
 # Run limits
 # -----------------------------------------------------------------------------
 
