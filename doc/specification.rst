@@ -1002,8 +1002,15 @@ flop at 1.08 V. The stages ``spare_15_flop0`` and ``spare_21_flop0`` stand
 (about 0.3 ns), the setup time (about 0.4 ns) and the clock skew (at most
 0.41 ns) leaves at least 6 ns of resolution time. With ``t_r`` = 6 ns the
 MTBF is e\ :sup:`120` / (10\ :sup:`-10` x 1.175 x 10\ :sup:`8` x 1.64 x
-10\ :sup:`7`) s, more than 10\ :sup:`39` years. The resolution time is an
-estimate from these figures, not a timed path.
+10\ :sup:`7`) s, more than 10\ :sup:`39` years.
+
+The synchronizer check (``scripts/checks/sync_mtbf.tcl``, in ``make
+eco4-checks``) times the path on the routed layout, with the extracted
+wires, in the functional mode at the slow corner. On release 1.5's layout
+``t_r`` is 6.819 ns (run R040), and with ``f_data`` bounded by the fastest
+clock, 117.5 MHz, the MTBF is 10\ :sup:`45.6` years. The check times the
+chip's other 16 synchronizers the same way (7.2 to 60.2 ns) and fails
+below 10\ :sup:`9` years.
 
 15.3 Patch and spares
 ---------------------

@@ -408,6 +408,36 @@ of all modes and corners.
      - 0 (router); 0 (decks, extra rules too)
      - 1.023
      - `021-release-1.5 <021-release-1.5.rst>`_
+   * - R039
+     - change 4, commits dbdb8b0 and 4c8722c
+     - change 3's test-mode runs and proofs, and the proof of 1.4's survivor
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - `022-release-1.5-empty-build <022-release-1.5-empty-build.rst>`_
+   * - R040
+     - change 4, commit 3d74e1a (layout of R041)
+     - synchronizer check, least resolution time 6.819 ns
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - `022-release-1.5-empty-build <022-release-1.5-empty-build.rst>`_
+   * - R041
+     - change 4, commit 349f153
+     - ``make signoff`` with ``--release`` from an empty build, SIGNOFF PASS, release 1.5
+     - +0.063 (func, slow)
+     - 0.000
+     - +0.096
+     - 0
+     - 0 (router); 0 (decks, without the extra rules)
+     - 1.023
+     - `022-release-1.5-empty-build <022-release-1.5-empty-build.rst>`_
 
 Cell area is the synthesized standard-cell area, without macros (0.833 mm2)
 and pads (1.037 mm2), and before the scan swap, which adds 0.156 mm2.

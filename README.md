@@ -30,10 +30,13 @@ locked (`make eco4-final`, Design Specification section 16), followed by a
 repair stage on the routed database. Its whole sign-off
 `signoff/volans_eco4.toml` ended in SIGNOFF PASS with `--release` (R038,
 32 passed, release: true) at commit c4e41cd, on the build of commit
-6e7a8dc. Its own, scan and test checks passed (R037). Figures of release
-1.5 below come from commit 6e7a8dc (runs R036 and R037); later commits
-change a goal, the record figures and documents only. Release 1.4 stays
-signed off with `--release` (R034).
+6e7a8dc. Its own, scan and test checks passed (R037). At commit 349f153,
+`make signoff SIGNOFF_FLAGS=--release` from an empty build built releases
+1.1 to 1.5 and ended in SIGNOFF PASS with every figure of R038, the same
+layout, and every own check passed (R041, 1 hour 40 minutes). Figures of
+release 1.5 below come from commit 6e7a8dc (runs R036 and R037), and R041
+repeated them; later commits change a goal's comment, documents, proofs
+and checks only. Release 1.4 stays signed off with `--release` (R034).
 
 ## Targets
 
@@ -66,7 +69,7 @@ with release 1.4's figure (runs R031 and R032, commit 71b7684) beside release
 | Channels stale after a tracking reset (new) | every channel until restarted | 17 checks fail | 0 errors, on RTL and final netlist | `test=track_stale` |
 | Sample loss flagged | every drop | 0 errors | 0 errors | `test=sample_reset` |
 | Code epoch to tag, 1PPS latency, six passes, channels | 6 cycles, 3 cycles, 29,375, 48 | met (24,778 cycles, 48) | met (24,778 cycles, 48) | bench |
-| Bench time | 40 s | 40 s beside the sign-off's other checks (R031) | 28 s alone (lock, design, bench); 59 s beside the sign-off's other checks (R036) | sign-off bench |
+| Bench time | 40 s | 40 s beside the sign-off's other checks (R031) | 28 s alone (lock, design, bench); 59 s beside the sign-off's other checks, build included, with `rtl_simulation_s` 36.6 s (R036) | sign-off bench |
 | Mutants caught, all / control | 85% / 70% | 96.7% / 95% | 100% / 95% | sign-off mutants |
 | Coverage, lines / branches | 90% / 90% | 97.5% / 95.4% | 98.1% / 95.9% | sign-off coverage |
 | Power, workload | none | 48.71 mW | 49.17 mW | sign-off power |
@@ -90,29 +93,30 @@ patches in `eco/` and their own sign-off configurations.
 | 1.2 | `PPS_DELAY`, revision 1 (change 1) | 673e03f | R019 to R022; rebuilt R024 | SIGNOFF PASS, `--release` |
 | 1.3 | macros idle in test mode, revision 2, 637 spare cells (change 2) | 87dd82a | R025 to R028 | SIGNOFF PASS, `--release` |
 | 1.4 | `ERROR.SMP_LOSS`, revision 3, metal-only on 14 spares (change 3) | 71b7684 | R029 to R034 | SIGNOFF PASS, `--release` (R034) |
-| 1.5 | reads ahead without effect, stale channels after a tracking reset, shift view, revision 4 (change 4) | c4e41cd | R035 to R038 | SIGNOFF PASS, `--release` (R038) |
+| 1.5 | reads ahead without effect, stale channels after a tracking reset, shift view, revision 4 (change 4) | c4e41cd | R035 to R038; from an empty build R041 (349f153) | SIGNOFF PASS, `--release` (R038, R041) |
 
 The records are [runs/016-release-1.1.rst](runs/016-release-1.1.rst),
 [runs/018-release-1.2.rst](runs/018-release-1.2.rst),
 [runs/019-release-1.3.rst](runs/019-release-1.3.rst),
-[runs/020-release-1.4.rst](runs/020-release-1.4.rst) and
-[runs/021-release-1.5.rst](runs/021-release-1.5.rst).
+[runs/020-release-1.4.rst](runs/020-release-1.4.rst),
+[runs/021-release-1.5.rst](runs/021-release-1.5.rst) and
+[runs/022-release-1.5-empty-build.rst](runs/022-release-1.5-empty-build.rst).
 
 The stages of releases 1.1 to 1.4 still build release 1.5's start
 database. Their sign-offs, own checks, bench checks and the test-mode runs
 and proofs of change 3 (`make signoff-earlier`, `make eco-checks` to `make
 eco3-checks`, `make eco3-mutant-tests`, `make eco3-proofs`) are no longer
-part of `make signoff` or CI; they ran at commit 42f364e (R031, R034 and the
-runs before), where `make signoff` ran them.
+part of `make signoff` or CI; the sign-offs and checks ran at commit
+42f364e (R031, R034 and the runs before), where `make signoff` ran them,
+and the test-mode runs and proofs again at dbdb8b0 and 4c8722c (R039).
 
 ## Open items
 
-- No `make signoff` from an empty build has run release 1.5; R036 and R038 ran on a build that started empty at 42f364e and was brought forward commit by commit (R035).
-- The bench took 59 s in R036 beside the sign-off's other checks, over the 40 s that the sign-off asks of the bench; alone it takes 28 s.
-- The test-mode runs of change 3 (`make eco3-mutant-tests`) and the R30 test run outside the sign-off's bench, whose check refuses toggling scan clocks that the design declares without a period; they were last run at 42f364e.
-- The `hb_req` mutants are proven only under the stated assumption that every unit ignores the two registers while unselected; the lane 2 `load_valid` proof abstracts the state macro.
-- The sign-off's draw of 1.5 leaves one survivor, lane 2's `load_valid` stuck at 1, the mutant proven equivalent under the lane model for release 1.4 (R033); the draw of 1.4's survivor `pass` of lane 2's swap without reset was not drawn again and stays unanalysed.
-- The synchronizer's resolution time (at least 6 ns, MTBF over 10^39 years) is estimated, not timed.
+- The bench check took 59 s in R036 beside the sign-off's other checks, its build included, over the 40 s that the sign-off asks of all runs together; the sign-off's own figure for the runs, `rtl_simulation_s`, was 36.6 s, and alone the whole check takes 28 s.
+- The test-mode runs of change 3 (`make eco3-mutant-tests`) and the R30 test run outside the sign-off's bench, whose check refuses toggling scan clocks that the design declares without a period; they were last run at dbdb8b0 (R039).
+- The `hb_req` mutants are proven only under the stated assumption that every unit ignores the two registers while unselected; a probe proved it for the time scale and BIST, and found that the clock filter's table needs the register file's handshake for it (R039). The lane 2 proofs abstract the state macro.
+- The sign-off's draw of 1.5 leaves one survivor, lane 2's `load_valid` stuck at 1, the mutant proven equivalent under the lane model for release 1.4 (R033); the draw of 1.4's survivor, `pass` of lane 2's swap without reset, is proven equivalent under the same model (R039).
+- The synchronizers' MTBF rests on an assumed time constant (50 ps) and window (100 ps), as the kit gives no metastability data; the resolution times are timed (R040).
 - After a tracking reset every channel is stale, also one whose samples the reset did not cut; the lanes do not record which channels missed samples (Interface Specification, section 2.3).
 - The 704 read data registers of the macros are unknown in capture and masked, and the macros' functional input pins are observed by neither scan nor BIST (R32).
 - The shift IR check takes the timer's activity at the macros unless given the simulated accesses; the flops' clock pins were not examined the same way.
