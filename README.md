@@ -136,7 +136,7 @@ lock,design,bench` for release 1.5's patched sources (`make
 eco4-function`), the flow through global placement, the equivalence proof
 of the placed netlist, `signoff run --early` on the placed DEF, the
 floorplan check and the own checks' self-test. `.ci/run` calls it; on a
-clean clone with an empty HOME it passed in 9 minutes at commit 6e7a8dc.
+clean clone with an empty HOME it passed in 9 minutes at commit 3d74e1a.
 
 `make final` builds release 1.1's routed, sealed and filled GDS, `make
 eco-final` release 1.2's, `make eco2-final` release 1.3's, `make
@@ -146,8 +146,9 @@ database of the one before (`build/volans/`, `build/volans_eco1/` to
 eco4-views` write their hand-off views, whose LEF and Liberty are committed
 in `views/` and `views/eco1/` to `views/eco4/`. `make signoff` rebuilds
 every stage and runs release 1.5's whole sign-off, its own and scan checks,
-the memory BIST simulation and the change's tests on releases 1.4 and 1.5
-(`make eco4-checks`); `SIGNOFF_FLAGS=--record` or `--release` pass on to
+the synchronizer timing, the memory BIST simulation and the change's tests
+on releases 1.4 and 1.5 (`make eco4-checks`); from an empty build it took
+1 hour 40 minutes with 8 threads (R041); `SIGNOFF_FLAGS=--record` or `--release` pass on to
 the sign-off. `make eco4-frozen` compares the committed frozen table with
 the stage's figures. `build/` holds everything built and is never
 committed.
