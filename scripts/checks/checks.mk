@@ -5,7 +5,7 @@
 
 include tools/checks_sim.mk
 
-CHECK_NAMES   := utilization clock_skew insertion_delay hold_buffer_area shift_ir_drop xprop_reset mbist_sim global_route sync_mtbf
+CHECK_NAMES   := utilization clock_skew insertion_delay hold_buffer_area shift_ir_drop xprop_reset mbist_sim global_route sync_mtbf antenna_gds
 CHECK_TARGETS := $(addprefix check-,$(subst _,-,$(CHECK_NAMES)))
 
 .PHONY: checks check-selftest $(CHECK_TARGETS)

@@ -10,6 +10,9 @@ name=$1
 shift
 root=$(cd "$(dirname "$0")/../.." && pwd)
 script=$root/scripts/checks/$name.tcl
+if [[ -f $root/scripts/checks/$name.py ]]; then
+    script=$root/scripts/checks/$name.py
+fi
 build=$root/${CHECKS_BUILD:-build/checks}
 log=$build/$name.log
 limit=${CHECK_TIMEOUT:-3600}
@@ -25,6 +28,10 @@ mkdir -p "$build"
 case $name in
     xprop_reset | mbist_sim | global_route)
         command=(tclsh "$script" "$@")
+        ;;
+    antenna_gds)
+        export CHECKS_BUILD=$build
+        command=(python3 "$script" "$@")
         ;;
     *)
         export CHECK_ARGS="$*"

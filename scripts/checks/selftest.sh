@@ -10,6 +10,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cases=tests/cases/checks
 export CHECKS_BUILD=build/checks/selftest
+layouts=$CHECKS_BUILD/antenna_cases
 
 # check, inputs, start of the expected verdict
 table=(
@@ -25,6 +26,8 @@ table=(
     "clock_skew|$cases/clock_stray_gate.def|FAIL clock_skew: skew 0.199 ns"
     "insertion_delay|$cases/clock_stray_gate.def|FAIL insertion_delay: insertion delay 1.191 ns"
     "sync_mtbf|$cases/sync_long_route.def|FAIL sync_mtbf: synchronizers 1, least MTBF 10^-9.1 years"
+    "antenna_gds|$layouts/antenna_long_wire.gds antenna_case|FAIL antenna_gds: 1 gates over the antenna limits, worst at -: ratio 307.7 reached on Metal1"
+    "antenna_gds|$layouts/antenna_diode_above.gds antenna_case|FAIL antenna_gds: 1 gates over the antenna limits, worst at -: ratio 307.7 reached on Metal1"
 )
 
 # Inputs that must pass: the same small clock tree with an antenna diode
@@ -32,10 +35,18 @@ table=(
 good=(
     "clock_skew|$cases/clock_antenna_diode.def|PASS clock_skew: skew 0.199 ns"
     "insertion_delay|$cases/clock_antenna_diode.def|PASS insertion_delay: insertion delay 1.191 ns"
+    "antenna_gds|$layouts/antenna_wire_diode.gds antenna_case|PASS antenna_gds: no antenna marker"
 )
 
 cd "$root"
 faults=0
+
+# The antenna check's layouts are written by their generator
+mkdir -p "$layouts"
+if ! klayout -b -r $cases/antenna_cases.py -rd out="$layouts" > "$layouts/generator.log" 2>&1; then
+    echo "WRONG  antenna_cases.py wrote no layouts, see $layouts/generator.log"
+    faults=$((faults + 1))
+fi
 for row in "${table[@]}"; do
     IFS='|' read -r name inputs expected <<< "$row"
     # shellcheck disable=SC2086
