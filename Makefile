@@ -332,20 +332,21 @@ function:
 # Whole sign-off
 # -----------------------------------------------------------------------------
 
-# Every stage from the committed files to the GDS of release 1.5: release
-# 1.1's layout, changes 1 to 3 each on the database of the one before, and
-# change 4 on release 1.4's.  The sign-off command, the own and scan checks
-# and the change's tests then run on release 1.5.  Each part runs even when
-# an earlier one fails, and the target fails if any did.
+# Every stage from the committed files to the GDS of release 1.6: release
+# 1.1's layout, changes 1 to 3 each on the database of the one before,
+# change 4 on release 1.4's and change 5 on release 1.5's.  The sign-off
+# command, the own and scan checks, change 4's tests and the antenna ratios
+# of the GDS then run on release 1.6.  Each part runs even when an earlier
+# one fails, and the target fails if any did.
 SCAN_MAKE := $(MAKE) --no-print-directory -f scripts/scan/scan.mk THREADS=$(THREADS)
 
 # --record or --release for the sign-off command
 SIGNOFF_FLAGS ?=
 
 signoff: all
-	$(MAKE) --no-print-directory eco4-signoff
+	$(MAKE) --no-print-directory eco5-signoff
 
-# The sign-offs of releases 1.1 to 1.4, which release 1.5 does not need
+# The sign-offs of releases 1.1 to 1.5, which release 1.6 does not need
 .PHONY: signoff-earlier
 signoff-earlier: all
 	status=0; \
@@ -357,6 +358,7 @@ signoff-earlier: all
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory eco2-signoff || status=1; \
 	$(MAKE) --no-print-directory eco3-signoff || status=1; \
+	$(MAKE) --no-print-directory eco4-signoff || status=1; \
 	exit $$status
 
 # Hand-off views of the final layout
@@ -371,3 +373,4 @@ include eco/eco3_bench.mk
 include eco/eco3_tests.mk
 include eco/eco4.mk
 include eco/eco4_bench.mk
+include eco/eco5.mk
