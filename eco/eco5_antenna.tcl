@@ -134,6 +134,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 eco_legalize $start_cells
 eco_destroy_wires $::eco_touched
+puts "ECO: global route update 1"
 global_route -end_incremental {*}$route_weights -congestion_report_file $::env(REPORTS_DIR)/eco5_congestion.rpt
 
 # -----------------------------------------------------------------------------
@@ -192,3 +193,4 @@ puts "ECO: cells added $added (diodes placed $::diode_count), nets with diodes [
 check_placement
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+puts "ECO: database written after 1 global route updates"
