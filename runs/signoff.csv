@@ -74,3 +74,18 @@ volans_eco4,setup_slack_ns,0.063076
 volans_eco4,synth_cells,62263
 volans_eco4,timed_endpoints,85470
 volans_eco4,wire_length_um,5.88476e+06
+volans_eco5,bench_block_cycles,24778
+volans_eco5,bench_channels,48
+volans_eco5,cell_area_um2,1.33283e+06
+volans_eco5,core_area_um2,3.78302e+06
+volans_eco5,die_area_um2,7.22406e+06
+volans_eco5,excepted_endpoints,3366
+volans_eco5,exceptions,30
+volans_eco5,hold_slack_ns,0.096206
+volans_eco5,max_delays_ns,47.02
+volans_eco5,period_ns,8.51
+volans_eco5,power_mw,49.2088
+volans_eco5,setup_slack_ns,0.040131
+volans_eco5,synth_cells,62263
+volans_eco5,timed_endpoints,85505
+volans_eco5,wire_length_um,5.91727e+06
