@@ -83,10 +83,12 @@ $(ECO5)/scan_reference.v: $(ECO5)/final.v eco/scan_reference.py
 	python3 eco/scan_reference.py $< $@
 
 # Antenna ratios measured on the GDS, with the metal and gates inside the
-# macros, each layer counted only until a diffusion joins the net
+# macros and pads, each layer counted only until a diffusion joins the net.
+# The deck runs on one core for 30 to 35 minutes on the whole chip, so its
+# time limit is 90 minutes.
 eco5-antenna-gds: eco5-final
-	$(MAKE) --no-print-directory check-antenna-gds CHECK_INPUT="$(ECO5)/final.gds volans_chip $(ECO5)/final.def" \
-	    CHECKS_BUILD=$(ECO5)/checks
+	CHECK_TIMEOUT=5400 $(MAKE) --no-print-directory check-antenna-gds \
+	    CHECK_INPUT="$(ECO5)/final.gds volans_chip $(ECO5)/final.def" CHECKS_BUILD=$(ECO5)/checks
 
 # The own checks of release 1.5 on the new layout, the change's tests of
 # release 1.5 on its final netlist, and the antenna ratios on the GDS
