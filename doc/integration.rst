@@ -31,8 +31,9 @@ These notes are release 1.1 and, in section 9, release 1.2, which adds
 the same outline, pads and ports, and in section 10 release 1.3, which
 holds the macros idle in test mode and adds spare cells on release 1.2's
 database, again with the same outline, pads and ports. Section 11 covers
-release 1.4, a metal-only change on release 1.3, and section 12 release
-1.5, a functional change on release 1.4. Release 1.1's layout differs from
+release 1.4, a metal-only change on release 1.3, section 12 release 1.5,
+a functional change on release 1.4, and section 13 release 1.6, which adds
+antenna diodes to release 1.5. Release 1.1's layout differs from
 release 1.0: the
 sample buffers stand turned at the west of the central band and the lane
 macros in new slots (Design Specification, section 9, run R013), and the
@@ -847,3 +848,18 @@ time scale's in chains 4 and 5, and the SPI slave's and register file's in
 chains 6 and 7. The chains are 1,345 to 1,426 bits long, a load takes
 1,427 shift cycles, and the chain map of the views gives the new order.
 Test mode is entered and left as for release 1.3 (section 7.1).
+
+13 Release 1.6
+==============
+
+Release 1.6 is release 1.5 with antenna diodes at the memory macros and
+the I/O pads (Design Specification, section 17). Its function, netlist,
+chains, registers and ``CONFIG`` (0x00043008, revision 4) are release
+1.5's, and everything in section 12 holds for it. The change adds 3,851
+``sg13g2_antennanp`` cells among the locked cells of release 1.5 and
+reroutes 3,026 nets, so it changes the base layers and needs a full mask
+set. The outline, pads, pin shapes, ports and every cell's place are
+release 1.5's. ``make eco5-views`` writes its views into
+``build/volans_eco5/views/``, and the LEF and Liberty are committed under
+``views/eco5/``. The physical netlist lists the diodes; the logical
+netlist, as before, leaves out physical cells.

@@ -1268,3 +1268,88 @@ nets, from the stage's count:
                                 the router moves, about 2.6 per touched net
                                 (5,657 in all, run R036), with about 6% room
    ==================  =======  ===============================================
+
+17 Engineering change 5
+=======================
+
+Release 1.6 adds antenna diodes at the memory macros and the I/O pads to
+release 1.5's routed database. The RTL, the netlist's cells and
+connections, the scan chains and ``CONFIG`` (revision 4) are release
+1.5's.
+
+17.1 Cause
+----------
+
+The router's antenna check reads a hardened cell's pin (an SRAM macro's
+or an I/O pad's) by its LEF figures alone. It does not see the metal and
+the gates inside the cell, and it cannot tell on which layer the driver
+inside the cell joins an output pin. In the GDS an SRAM input pin's own
+wire adds up to 41% of the limit to the ratio of the net that reaches it,
+and the gate that a pad's or macro's output drives can see the wire
+below the layer on which that driver joins, with no diffusion on the
+net. The kit's deck passes such nets, since its one diode flag takes a
+net as protected on every layer once any diffusion is on it. The check
+``scripts/checks/antenna_gds.py`` (``make eco5-antenna-gds``) measures the
+GDS layer by layer, each layer's metal counted against the net's gates
+only while no diffusion is joined to the net on that layer, against the
+kit's limit of 200. Release 1.5 passes it with no marker (R042), with
+little margin on the nets that pads drive: its gate ``hold27903``, which
+the pad ``u_pad_scan_in_1`` drives over 475 um of TopMetal1 and 1,313 um of
+TopMetal2, reads 169 on TopMetal1, and where a route lays more of that
+wire below the join, the same gate goes over the limit.
+
+17.2 Stage
+----------
+
+The stage (``eco/eco5_antenna.tcl``, ``make eco5-final``) works on release
+1.5's final database with every cell of it locked. It places one
+``sg13g2_antennanp`` beside every input pin of every macro and pad, level
+with the pin just outside the macro's pin-edge halo or the pad's core edge,
+and one beside every gate that a macro or pad output drives, at that
+gate's place, and detailed placement moves the diodes alone to free sites.
+A diode beside a gate joins the net on the lowest layers, so the gate's
+wire counts only up to that join. The wires of the nets that gained a
+diode are destroyed and routed again, globally and then in detail, with
+the router's antenna repair, and the fill cells are placed again.
+
+.. table:: Diodes of change 5 (R043)
+
+   ==============================================  ======
+   Place                                           Diodes
+   ==============================================  ======
+   Input pins of the 12 macros                     3,102
+   Gates that macro outputs drive (the 704 read    704
+   data registers)
+   Input pins of the 12 output pads                12
+   Gates that the 28 input pads drive              32
+   The router's antenna repair                     1
+   All, on 2,708 nets                              3,851
+   ==============================================  ======
+
+A diode adds 1.1 fF to its net. The functional setup slack at the slow
+corner read +0.040 ns at sign-off (release 1.5: +0.063 ns), on the same
+``pps_level`` path, and hold +0.096 ns.
+
+17.3 Frozen items and goals
+---------------------------
+
+The sign-off configuration ``volans_eco5`` compares the final layout with
+release 1.5's final DEF in its ``[frozen]`` table: outline, pins, pin
+order, ports, placement, clock tree, logic and netlist. The sign-off counts
+the diodes as no cells. The base layers change, since diodes and wires are
+added.
+
+.. table:: Goals of change 5
+
+   ==================  =======  ===============================================
+   Figure              Goal     Derivation
+   ==================  =======  ===============================================
+   ``cells_moved``     0        Every cell of release 1.5 is locked
+   ``cells_removed``   0        The change removes nothing
+   ``cells_resized``   0        The change resizes nothing
+   ``cells_added``     0        Diodes only, which the sign-off does not count
+   ``nets_rerouted``   3,300    The nets with diodes and the neighbours that
+                                the router moves: 3,066 in a first run of the
+                                stage with the macros' diodes alone (R042),
+                                with about 8% room
+   ==================  =======  ===============================================

@@ -438,6 +438,46 @@ of all modes and corners.
      - 0 (router); 0 (decks, without the extra rules)
      - 1.023
      - `022-release-1.5-empty-build <022-release-1.5-empty-build.rst>`_
+   * - R042
+     - change 4, commit 1ade611 (layout of release 1.5, built at 91b8c52)
+     - antenna check of the GDS on release 1.5, no marker; first stage of change 5 with the macros' diodes alone
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - `023-release-1.6 <023-release-1.6.rst>`_
+   * - R043
+     - change 5, commit 0fc35f7
+     - stage of change 5, 3,851 diodes; antenna check of the GDS, no marker; own, scan and change 4's checks
+     - -0.001 (flow's own timing, func, slow)
+     - -0.001
+     - +0.100
+     - 0
+     - 0 (router)
+     - 1.023
+     - `023-release-1.6 <023-release-1.6.rst>`_
+   * - R044
+     - change 5, commit 0fc35f7
+     - whole sign-off of ``volans_eco5`` with ``--record``, SIGNOFF PASS, 31 passed
+     - +0.040 (func, slow)
+     - 0.000
+     - +0.096
+     - 0
+     - 0 (router); 0 (decks, extra rules too)
+     - 1.023
+     - `023-release-1.6 <023-release-1.6.rst>`_
+   * - R045
+     - change 5, commit 4232cb5
+     - whole sign-off of ``volans_eco5`` with ``--release``, SIGNOFF PASS, 32 passed, release 1.6
+     - +0.040 (func, slow)
+     - 0.000
+     - +0.096
+     - 0
+     - 0 (router); 0 (decks, without the extra rules)
+     - 1.023
+     - `023-release-1.6 <023-release-1.6.rst>`_
 
 Cell area is the synthesized standard-cell area, without macros (0.833 mm2)
 and pads (1.037 mm2), and before the scan swap, which adds 0.156 mm2.
