@@ -1283,9 +1283,10 @@ connections, the scan chains and ``CONFIG`` (revision 4) are release
 The router's antenna check reads a hardened cell's pin (an SRAM macro's
 or an I/O pad's) by its LEF figures alone. It does not see the metal and
 the gates inside the cell, and it cannot tell on which layer the driver
-inside the cell joins an output pin. In the GDS an SRAM input pin's own
-wire adds up to 41% of the limit to the ratio of the net that reaches it,
-and the gate that a pad's or macro's output drives can see the wire
+inside the cell joins an output pin. An SRAM input pin's own wire inside
+the macro adds up to 70.2 to the ratio of the net that reaches it (the
+largest ``ANTENNAMAXAREACAR`` of the four macros' LEFs, 35% of the
+limit), and the gate that a pad's or macro's output drives can see the wire
 below the layer on which that driver joins, with no diffusion on the
 net. The kit's deck passes such nets, since its one diode flag takes a
 net as protected on every layer once any diffusion is on it. The check
