@@ -110,6 +110,12 @@ netlist byte for byte, and the check passed on its log::
 
    PASS global_route: 0 tracks over after the last of 1 route updates of the change (the first left 0)
 
+At commit 2853e25, ``make -k eco5-checks`` ran the whole target through
+``make`` on this build: the stage ran again with the committed script and
+wrote the same DEF, and every check above passed again, the global-route
+check and the GDS antenna check among them (no marker, 2,541 s beside the
+local CI run).
+
 The shift IR drop reads 1.85% against 1.83% for release 1.5 (R037); the
 diodes' leakage is about 14 nW in all, and the rise was not analysed
 further.

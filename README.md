@@ -122,7 +122,7 @@ and proofs again at dbdb8b0 and 4c8722c (R039).
 
 ## Open items
 
-- The own antenna check of the GDS (`make eco5-antenna-gds`, 31 to 35 minutes on one core) is outside the sign-off and CI; it runs in `make signoff` with the release's own checks. It measured release 1.5 as built here and release 1.6 (R042, R043). The gate that a report on a build of release 1.5 elsewhere found over the limit (`hold27903`, 261 against 200 on TopMetal1) reads 169 here, where its net's route differs; what made the two builds differ was not found (R042).
+- The own antenna check of the GDS (`make eco5-antenna-gds`, 31 to 42 minutes on one core) is outside the sign-off and CI; it runs in `make signoff` with the release's own checks. It measured release 1.5 as built here and release 1.6 (R042, R043). The gate that a report on a build of release 1.5 elsewhere found over the limit (`hold27903`, 261 against 200 on TopMetal1) reads 169 here, where its net's route differs; what made the two builds differ was not found (R042).
 - The diodes stand beside every macro and pad input pin and every gate that a macro or pad drives. Other nets keep the router's own antenna repair, which the GDS check found sufficient on releases 1.5 and 1.6 as built here.
 - The bench check took 36 s in R044 beside the sign-off's other checks, its build included (`rtl_simulation_s` 18.0 s), under the 40 s that the sign-off asks of all runs together; in R036 it took 59 s (36.6 s), so the figure varies with the machine's load.
 - The test-mode runs of change 3 (`make eco3-mutant-tests`) and the R30 test run outside the sign-off's bench, whose check refuses toggling scan clocks that the design declares without a period; they were last run at dbdb8b0 (R039).
@@ -148,7 +148,7 @@ lock,design,bench` for the patched sources of releases 1.5 and 1.6 (`make
 eco4-function`), the flow through global placement, the equivalence proof
 of the placed netlist, `signoff run --early` on the placed DEF, the
 floorplan check and the own checks' self-test. `.ci/run` calls it; on a
-clean clone with an empty HOME it passed in 9 minutes at commit 277f25b.
+clean clone with an empty HOME it passed in 8 minutes at commit 5e422b0.
 
 `make final` builds release 1.1's routed, sealed and filled GDS, `make
 eco-final` release 1.2's, `make eco2-final` release 1.3's, `make
