@@ -84,7 +84,7 @@ $(ECO5)/scan_reference.v: $(ECO5)/final.v eco/scan_reference.py
 
 # Antenna ratios measured on the GDS, with the metal and gates inside the
 # macros and pads, each layer counted only until a diffusion joins the net.
-# The deck runs on one core for 30 to 35 minutes on the whole chip, so its
+# The deck runs on one core for 30 to 45 minutes on the whole chip, so its
 # time limit is 90 minutes.
 eco5-antenna-gds: eco5-final
 	CHECK_TIMEOUT=5400 $(MAKE) --no-print-directory check-antenna-gds \
